@@ -1,0 +1,295 @@
+Sardonyx-LDPC specification
+===========================
+
+Sardonyx-LDPC is a four-core 5G NR LDPC decoder for base graph 2 at lifting
+sizes up to 96, built for a regenerative satellite payload in ASAP7. The
+decoder has two levels. The core ``ldpc_core`` is hardened once and placed
+four times (``u_core0`` to ``u_core3``). The top ``ldpc_top`` holds the
+ingress packer, the deferral memory, the retransmission arbiter, the
+dispatcher, the collector with its CRC24B check, the egress and the AXI4-Lite
+register file. The base revision closes at 980 ps. The final revision reaches
+940 ps by timing ECO on the routed databases.
+
+What is seen at the ports and registers is given in the interface
+specification (``doc/interface.rst``). This document describes how the design
+works, and gives the numbers that the reference model, the RTL and the
+testbench share.
+
+Algorithm
+---------
+
+Decoding is layered offset min-sum with an offset of 0.5 and no scaling, as in
+"Design and FPGA implementation of an efficient LDPC decoding system for the
+5G-NR standard", section 2. Base graph 2 has 42 rows, 52 columns and 197
+nonzero circulants, and every row has a degree from 3 to 10. A codeblock
+carries K = 10Z information bits. Columns 0 and 1 are punctured, so the
+channel delivers LLRs for columns 2 to 9 + R, where R is the number of active
+rows (4 to 42). Active rows are base-graph rows 0 to R - 1. Throughput figures
+count the K bits of each codeblock.
+
+The shift of the circulant at row i and column j is V(i, j) mod Z, where V is
+the value of 3GPP TS 38.212 table 5.3.2-3 for the set that contains Z.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every value is two's complement with 2 fractional bits, so 1.0 is stored as 4.
+
+============================== ======= =========================================
+quantity                       bits    rule
+============================== ======= =========================================
+channel LLR                    6       positive means bit 0
+posterior P                    8       saturates to -128 and 127
+check-to-variable C2V          6       magnitude at most 31
+variable-to-check V2C          8       saturates to -128 and 127
+min-find input                 5       magnitude of V2C, clipped to 31
+============================== ======= =========================================
+
+One layer update, for a check row with columns c0 .. c(d-1) in schedule order
+(position j from 0 to d - 1):
+
+1. ``V2C_j = sat8(P_j - C2V_old_j)``.
+2. ``m_j = min(|V2C_j|, 31)`` and ``s_j = 1`` when ``V2C_j < 0``.
+3. ``min1`` is the least ``m_j``, ``idx`` the first position that holds it,
+   and ``min2`` the least ``m_j`` over the other positions.
+4. After the offset, ``min1' = max(min1 - 2, 0)`` and ``min2' = max(min2 - 2, 0)``.
+5. ``C2V_new_j`` has magnitude ``min2'`` at ``j = idx`` and ``min1'``
+   elsewhere, and is negative when the XOR of all ``s`` with ``s_j`` is 1.
+6. ``P_j = sat8(V2C_j + C2V_new_j)``.
+
+The compressed C2V of a check row is 24 bits: ``min1'`` in bits 4:0,
+``min2'`` in bits 9:5, ``idx`` in bits 13:10 and ``s_0`` to ``s_9`` in bits
+23:14 (positions at or above d are 0). The old C2V of a row in the first
+iteration is 0.
+
+The hard decision of a variable is 1 when its posterior is negative.
+
+Iterations and early termination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration is one pass over the active rows in schedule order. During an
+iteration the decoder records two flags for each codeblock:
+
+* a parity fault, when the XOR of the hard decisions read by a check row (the
+  signs of the posteriors before that row's update) is 1 for any active row;
+* a change, when any update gives a posterior whose hard decision differs from
+  the one read.
+
+After each iteration the codeblock stops when both flags are clear and early
+termination is enabled, or when the iteration count equals its cap. The
+decoded bits are the hard decisions of columns 0 to 9 in natural order. With
+no change during the iteration, every check was satisfied by one hard-decision
+vector, so a stop is taken only on a zero syndrome.
+
+The reference model
+~~~~~~~~~~~~~~~~~~~
+
+``model/ldpc_model.py`` decodes exactly as above, one codeblock at a time,
+with the layer order and column order of the generated schedule. Because the
+core's interlocks make every read see the last write-back of its column, the
+RTL gives the same bits, iteration counts and termination flags as this
+sequential model, whatever the interleaving and stalls.
+
+Schedule
+--------
+
+``scripts/gen_schedule.py`` reads base graph 2 and writes the schedule ROMs as
+generated Verilog (``rtl/core/ldpc_sched_rom.v``,
+``rtl/core/ldpc_layer_rom.v`` and ``rtl/top/ldpc_load_order_rom.v``). It
+places rows 0 to 3 first and orders the remaining rows and each row's columns
+to keep stalls small. With rows 0 to 3 first, the first read of columns 0 to
+13 in an iteration lies in those rows at any R, and column 10 + i is read only
+by row i.
+
+Each circulant entry of the schedule (index 0 to 196, in schedule order)
+holds:
+
+============ ====== ===========================================================
+field        bits   meaning
+============ ====== ===========================================================
+col          6      base-graph column
+v            8 x 9  V(i, j) for the eight shift sets, set 0 in the low bits
+pos          4      position in its row (0 to d - 1)
+first        1      first circulant of this column in schedule order
+last         1      last circulant of its row
+============ ====== ===========================================================
+
+The layer ROM holds, for each schedule position (0 to 41), the base-graph row,
+the index of its first circulant entry and its degree. A row at or above R is
+skipped. The load-order ROM lists the columns from 2 upwards in the order of
+their first read, which is the order in which a core takes load beats.
+
+The generator also simulates the core's pass timing and reports the cycles per
+iteration at every lifting size. Those figures are the ones in the throughput
+section.
+
+Core
+----
+
+The core has 48 lanes and runs one beat a cycle. It holds two slots, A and
+B, which interleave pass by pass. A pass is one row of one slot, and
+takes two beats for each circulant, one on an even cycle and one on an odd
+cycle. The two beats are the two halves of the circulant.
+
+* Z from 50 to 96 (the large class): a slot holds one codeblock. Half 0 holds
+  the even variables of each column and half 1 the odd ones, each Z/2 lanes
+  wide (the odd-even decomposition of section 2.1 of the same paper). Half h of
+  a circulant with shift S feeds check group ``h xor (S mod 2)``, with the
+  cyclic shift ``ceil(S/2)`` for half 0 and ``floor(S/2)`` for half 1, over N =
+  Z/2 lanes. Group 0 holds the even check rows and group 1 the odd ones.
+* Z of 48 or less (the small class): a slot holds a pair of codeblocks, one in
+  each half, which run the same rows in lockstep. Half h feeds group h, with
+  the shift S mod Z over N = Z lanes. A half may be empty. When one codeblock
+  of a pair stops, its half stops writing and the other runs on.
+
+Lanes at or above N carry no data. They are ignored by termination and
+read-out.
+
+A core holds codeblocks of one class at a time. The dispatcher changes a
+core's class only when both its slots are free.
+
+Memories
+~~~~~~~~
+
+================= ============================ ========= =====================
+memory            macros                       word      address
+================= ============================ ========= =====================
+posterior bank 0  3 fakeram_256x128            384 bits  slot x 52 + column
+posterior bank 1  3 fakeram_256x128            384 bits  slot x 52 + column
+check-to-variable 9 fakeram_256x128            1152 bits slot x 84 + 2 x layer
+                                                         position + group
+================= ============================ ========= =====================
+
+Bank h holds half h. Lane i of a bank word holds bits ``8i+7:8i``. Lane i of
+a C2V word holds bits ``24i+23:24i``. A half-column is stored rotated: lane i
+holds variable ``(i + rho) mod N`` of the half, and a rotation table keeps rho
+(6 bits) for each slot, column and half. A loaded half-column has rho = 0, and
+a write-back leaves rho equal to the shift that its row used. Reading for a
+row with shift k therefore rotates by ``(k - rho) mod N``, and the read-out of
+decoded bits rotates by ``(N - rho) mod N``.
+
+Pipeline
+~~~~~~~~
+
+============ ==============================================================
+stage        work
+============ ==============================================================
+1            schedule ROM word, shift modulo Z, rotation table, bank address
+2            posterior read, data registered at the macro pins
+3 to 5       three-stage cyclic shifter: coarse, medium and fine steps
+6            old C2V expanded, V2C computed and saved in the V2C buffer
+7            min-find update of the group's accumulators
+8            pass finalized: offset, new compressed C2V words
+9            posterior = V2C + new C2V, saturated
+10           write-back register into the bank
+============ ==============================================================
+
+The shifter rotates N lanes, for any N from 2 to 48, with a left shift by the
+difference and a right shift by N less the difference, each in three steps
+(coarse by 16, medium by 4, fine by 1), and a lane mask that picks one of
+the two, as in section 2.2 of the same paper.
+
+The first write-back of a pass comes exactly 10 cycles after its last read,
+and its write-backs follow one a cycle in read order. A beat read on an even
+cycle is therefore written on an odd one, and the reverse, so bank 0 is read
+on even cycles and written on odd ones, and bank 1 the other way. No bank sees
+a read and a write in one cycle.
+
+Three interlocks hold reads, always for two cycles at a time:
+
+1. A pass starts only when its write-back can begin 10 cycles after its last
+   read without meeting the previous pass's write-backs. This matters when a
+   short pass follows a long one.
+2. A scoreboard keeps one pending bit for each slot, column and half, set
+   when the half is read and cleared when it is written back. A read of a
+   pending half waits.
+3. In a slot's first iteration, the first read of each column from 2 upwards
+   takes its two beats from the slot's load buffer instead of the banks, and
+   waits until they have arrived. Columns 0 and 1 read zeros.
+
+When a slot's iteration ends, its next pass may start before the termination
+decision is known. If the codeblock then stops, the write-backs of that pass
+are suppressed, and its reads changed nothing else. The rotation table is
+updated at write-back for this reason.
+
+Read-out
+~~~~~~~~
+
+When a slot's codeblocks have stopped and every write-back of the slot is
+done, a read-out pass reads columns 0 to 9 through the shifter with the
+inverse rotation. In the large class it reads both halves of each column (20
+beats). In the small class it reads one codeblock's half (10 beats, on that
+half's cycles), and then the other's. Each beat's 48 hard decisions go to the
+output buffer and leave on ``cb_out``. A slot is free again when its last
+beat has left.
+
+Top
+---
+
+================ =============================================================
+unit             work
+================ =============================================================
+ingress packer   takes 16 LLRs a cycle and builds 288-bit beats
+deferral memory  8 fakeram7_256x256 holding 18 slots of 113 words
+arbiter          64-entry open-codeblock table, earliest-deadline-first
+                 dispatch, iteration cap, deadline expiry
+dispatcher       two load engines, each feeding one core slot in load order
+collector        natural-order decoded bits, 2 fakeram7_64x256, CRC24B
+egress           128-bit records with status
+register file    AXI4-Lite slave, configuration, counters, interrupt
+================ =============================================================
+
+Deferral memory
+~~~~~~~~~~~~~~~
+
+The eight macros form one space of 2,048 words of 256 bits, word g in macro
+``g / 256`` at address ``g mod 256``. Deferral slot s (0 to 17) starts at word
+113 s. Beat b of a codeblock fills bits ``288b`` to ``288b + 287`` of its
+slot, so it starts in word ``b + floor(b/8)`` at bit ``32 (b mod 8)`` and
+spans two words. Beat b is column ``2 + b / H`` and half ``b mod H``, with H =
+2 in the large class and 1 in the small class.
+
+Arbiter
+~~~~~~~
+
+The arbiter tracks each codeblock id (0 to 63) through the states free,
+arriving, deferred, decoding and waiting. A codeblock is dispatched to a core
+slot by earliest deadline first, among those fully arrived, and the head of
+that order waits for a slot of its class rather than being passed. In the
+small class the head is paired with the next small codeblock in deadline
+order when one is deferred. At most two codeblocks (or pairs) load at once.
+The iteration cap is the descriptor's limit, lowered as the deadline nears.
+
+The table's messages, and the arbiter pipeline that reads the table and writes
+it later, are model-checked in Murphi (``model/murphi``). What the models
+found is in the interface specification.
+
+Collector and CRC
+~~~~~~~~~~~~~~~~~
+
+The collector takes one read-out beat a cycle from one core at a time, and
+keeps the grant for a whole codeblock. It puts the bits in natural order
+(interleaving the even and odd halves in the large class), checks CRC24B over
+all K bits, and stores the codeblock in one of 32 buffers of 1,024 bits.
+
+Clocks, resets and modes
+------------------------
+
+=========== ======================= =============================================
+clock       period (base, final)    reaches
+=========== ======================= =============================================
+clk_core    0.980 ns, 0.940 ns      cores and the whole codeblock path
+clk_ctrl    1.960 ns, 1.880 ns      AXI4-Lite slave and register file
+=========== ======================= =============================================
+
+clk_ctrl is clk_core divided by two upstream, and its rising edges are aligned
+with every second rising edge of clk_core. Paths between the two are timed as
+synchronous paths. A core-clock event that the control clock must see is held
+for two core cycles. Resets are synchronous and active low, one for each
+domain. The core gets rst_core_n through a register stage in the top.
+
+In the func mode both clocks run at speed. In the shift mode scan_en and
+test_mode are high and both clocks run at 10 ns. Every flop is scanned, with
+8 chains in each core and 8 top-level chains. Clock gates are the kit's ICG
+cell behind the wrapper ``ldpc_clock_gate``, with the test enable tied to
+test_mode.
