@@ -283,7 +283,8 @@ bits        cb_out_status field
 12          last beat of the codeblock
 13          half
 20:14       lifting size Z
-23:21       reserved, 0
+21          slot
+23:22       reserved, 0
 =========== ===================================================================
 
 A codeblock's read-out beats are contiguous. In the large class they are

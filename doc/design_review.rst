@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who got only the requirements and the plan. Each finding is a case that
+they worked through and that failed. The table gives the fix now in the
+specification and the test or run that covers it. A finding whose cover is
+still open says so.
+
+Review of the first plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Bank parity: with the read in stage 2 and the write-back in stage 10, a
+       beat's write lands in the bank being read (72 collisions in six
+       16-beat layers at Z = 96).
+     - serious
+     - Banks follow cycle parity, holds come in pairs, and the first
+       write-back comes exactly 10 cycles after a pass's last read, so every
+       read-to-write lag is odd.
+     - RTL assertion (no bank read and written in one cycle), active in every
+       testbench run.
+   * - Short pass after a long pass: at Z = 96 a 20-beat pass followed by an
+       8-beat pass makes two write-backs meet, or breaks the 10-cycle bound.
+     - serious
+     - A pass starts only when its write-back can begin 10 cycles after its
+       last read without meeting the previous pass's write-backs. The
+       generator orders rows to keep these holds small.
+     - RTL assertion on the 10-cycle bound; the generator's cycles per
+       iteration against the workload run.
+   * - Offline holds assume a partner: at Z = 96 with 4 rows, a codeblock
+       running on alone reads a column one cycle before its write-back.
+     - serious
+     - A scoreboard of pending write-backs (one bit for each slot, column and
+       half) holds such reads.
+     - Testbench runs with a partner that stops after iterations 1 and 2, a
+       lone codeblock, and 4-row codeblocks, bit-exact against the model.
+   * - Z of 48 or less hides no latency: one beat a circulant and one
+       codeblock per slot gives a third of the cycles as holds at Z = 48.
+     - serious
+     - In the small class a slot carries a pair of codeblocks in lockstep,
+       one in each half, so each circulant still takes two beats and the two
+       slots interleave as in the large class. A core holds one class at a
+       time, and the head of the dispatch order waits for a core of its
+       class.
+     - Testbench runs at Z = 48 in pairs, 48 followed by 52 and 52 followed
+       by 48.
+   * - Differential shift with a fixed previous writer: in the first
+       iteration, or with fewer active rows, the previous writer of a column
+       is not the row that a ROM of differences assumes.
+     - serious
+     - The ROM holds absolute shifts, and a rotation table keeps each stored
+       half-column's rotation, set to 0 at load and updated at write-back.
+     - Testbench runs with 4, 5, 20 and 42 active rows, bit-exact from the
+       first iteration.
+   * - A reset of one domain splits codeblock state: with the table on
+       clk_ctrl, rst_core_n alone frees a deferral slot that the table still
+       lists.
+     - serious
+     - The whole codeblock path, the table included, is on clk_core.
+       rst_core_n drops every open codeblock; rst_ctrl_n resets only the
+       register file.
+     - Testbench run with each reset alone in mid-traffic and a transfer in
+       the first cycle after it.
+   * - Core outline from too few cells: the plan's own registers alone
+       exceeded the area that its outline allowed.
+     - serious
+     - The outline is derived again from the first synthesis count, which the
+       specification records.
+     - First synthesis count and the placed utilization run (runs/).
+   * - The 4% ECO limit against bus-wide paths: a 288-bit path that misses
+       940 ps needs a change on every bit.
+     - serious
+     - The base closes bus-structured groups with margin, keeps SLVT under
+       20%, and each level is timed at 940 ps before RTL freeze.
+     - Open: the 940 ps timing of the routed base levels.
+   * - Decoded bits from the last iteration are stored rotated.
+     - moderate
+     - A read-out pass reads columns 0 to 9 through the shifter with the
+       inverse rotation. A slot takes its next codeblock only when its bits
+       have left.
+     - Testbench runs with early termination after iteration 1 and with
+       egress back-pressure.
+   * - Deferral slots are held through the first iteration, so fewer than 16
+       can wait after a burst.
+     - moderate
+     - 18 slots of 113 words, and at most two codeblocks or pairs loading at
+       once.
+     - Testbench run with a burst of 16 codeblocks while two are loading.
+   * - IR-drop reserve for the faster final clock.
+     - moderate
+     - The base closes at no more than 0.9% in the core and 1.8% in the top.
+     - Open: the IR drop of each routed base level.
+   * - Orientation of the 3:2 outline.
+     - moderate
+     - The long side runs north to south.
+     - The floorplan check in CI.
+   * - Egress budget against clock insertion delay.
+     - moderate
+     - None needed: port budgets count from the mean clock arrival at the
+       port registers.
+     - Open: port and skew checks of the first full sign-off run.
+   * - CRC24B on single-codeblock transport blocks, which the standard sends
+       with CRC16.
+     - moderate
+     - None: the requirements fix a CRC24B check on every codeblock. The
+       interface specification states it, and the integration notes raise
+       it.
+     - Testbench checks of ack against the model's CRC24B.
+   * - Unit of the throughput figure.
+     - moderate
+     - The figure counts K = 10Z bits of each codeblock, with holds
+       included.
+     - The workload run's throughput figure.
