@@ -122,74 +122,104 @@ def active_layers(layers, rows):
 # Schedule search
 
 def transition_cost(cols_a, cols_b, slots):
-    timer = PassTimer()
+    # Inline PassTimer for two rows from an idle core, because the search calls this
+    # for every new pair of column orders and the general model is four times slower.
+    beats_a = 2 * len(cols_a)
+    beats_b = 2 * len(cols_b)
+    position_a = {col: index for index, col in enumerate(cols_a)}
+    next_start = slots * beats_a
+    write_end = next_start + WRITE_DELAY + beats_a - 2
     for slot in range(slots):
-        timer.run(slot, cols_a)
-    base = timer.next_start
-    for slot in range(slots):
-        timer.run(slot, cols_b)
-    return timer.next_start - base - slots * 2 * len(cols_b)
+        written_base = (slot + 1) * beats_a - 1 + WRITE_DELAY
+        start = next_start
+        while start + beats_b - 1 + WRITE_DELAY <= write_end:
+            start += HOLD_STEP
+        hold = 0
+        for beat in range(beats_b):
+            index = position_a.get(cols_b[beat >> 1])
+            if index is not None:
+                written = written_base + 2 * index + (beat & 1)
+                cycle = start + beat + hold
+                if cycle <= written:
+                    hold += HOLD_STEP * ((written - cycle) // HOLD_STEP + 1)
+        last_read = start + beats_b - 1 + hold
+        write_end = last_read + WRITE_DELAY + beats_b - 1
+        next_start = last_read + 1
+    return next_start - slots * (beats_a + beats_b)
 
 
 def search_schedule(columns, seed=SEARCH_SEED, moves=SEARCH_MOVES):
     """Anneal the layer order and column orders on the summed pass-to-pass stalls."""
     rng = random.Random(seed)
     order = list(range(ROWS))
-    cols = [list(columns[row]) for row in range(ROWS)]
+    cols = [tuple(columns[row]) for row in range(ROWS)]
+    where = list(range(ROWS))
     cache = {}
 
     def pair_cost(a, b):
-        key = (tuple(cols[a]), tuple(cols[b]))
+        key = (cols[a], cols[b])
         cost = cache.get(key)
         if cost is None:
             cost = 1000 * transition_cost(key[0], key[1], 2) + transition_cost(key[0], key[1], 1)
             cache[key] = cost
         return cost
 
-    def total():
-        return sum(pair_cost(order[p], order[(p + 1) % ROWS]) for p in range(ROWS))
+    def cost_at(positions):
+        return sum(pair_cost(order[p], order[(p + 1) % ROWS]) for p in positions)
+
+    def touching(*positions):
+        return {(p + step) % ROWS for p in positions for step in (-1, 0)}
 
     def pick(low, high):
         return low + int(rng.random() * (high - low))
 
-    current = total()
+    def swap_layers(first, second):
+        order[first], order[second] = order[second], order[first]
+        where[order[first]] = first
+        where[order[second]] = second
+
+    def swap_columns(row, first, second):
+        row_cols = list(cols[row])
+        row_cols[first], row_cols[second] = row_cols[second], row_cols[first]
+        cols[row] = tuple(row_cols)
+
+    current = cost_at(range(ROWS))
     best = current
-    best_state = (list(order), [list(c) for c in cols])
+    best_state = (list(order), list(cols))
     temperature_start = 3000.0
     temperature_end = 20.0
     for move in range(moves):
         temperature = temperature_start * (temperature_end / temperature_start) ** (move / moves)
-        kind = rng.random()
-        if kind < 0.4:
+        if rng.random() < 0.4:
             # swap two layers in the same group
             if rng.random() < 0.1:
                 first, second = pick(0, CORE_ROWS), pick(0, CORE_ROWS)
             else:
                 first, second = pick(CORE_ROWS, ROWS), pick(CORE_ROWS, ROWS)
-            order[first], order[second] = order[second], order[first]
-            undo = ("layers", first, second)
+            affected = touching(first, second)
+            before = cost_at(affected)
+            swap_layers(first, second)
+            undo = (swap_layers, first, second)
         else:
             # swap two columns of one row
             row = pick(0, ROWS)
             first, second = pick(0, len(cols[row])), pick(0, len(cols[row]))
-            cols[row][first], cols[row][second] = cols[row][second], cols[row][first]
-            undo = ("columns", row, first, second)
+            affected = touching(where[row])
+            before = cost_at(affected)
+            swap_columns(row, first, second)
+            undo = (swap_columns, row, first, second)
 
-        candidate = total()
-        delta = candidate - current
+        delta = cost_at(affected) - before
         if delta <= 0 or rng.random() < math.exp(-delta / temperature):
-            current = candidate
+            current += delta
             if current < best:
                 best = current
-                best_state = (list(order), [list(c) for c in cols])
-        elif undo[0] == "layers":
-            order[undo[1]], order[undo[2]] = order[undo[2]], order[undo[1]]
+                best_state = (list(order), list(cols))
         else:
-            row, first, second = undo[1:]
-            cols[row][first], cols[row][second] = cols[row][second], cols[row][first]
+            undo[0](*undo[1:])
 
     order, cols = best_state
-    return [(row, tuple(cols[row])) for row in order]
+    return [(row, cols[row]) for row in order]
 
 
 _SCHEDULE = None
