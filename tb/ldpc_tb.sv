@@ -1,0 +1,1072 @@
+// Sardonyx-LDPC top-level testbench
+
+`timescale 1ns / 1ps
+
+module ldpc_tb;
+
+  localparam int WORDS_MAX = 32768;
+  localparam int BEATS_MAX = 8192;
+  localparam int UNITS_MAX = 2048;
+  localparam int CMDS_MAX = 4096;
+  localparam int NOTES_MAX = 512;
+  localparam int ERRORS_MAX = 20;
+
+  // Command codes, shared with tests/gen_cases.py
+  localparam int OP_END = 'h00;
+  localparam int OP_NOTE = 'h01;
+  localparam int OP_WATCHDOG = 'h02;
+  localparam int OP_SEND = 'h03;
+  localparam int OP_WAIT_SENT = 'h04;
+  localparam int OP_WAIT_RECORDS = 'h05;
+  localparam int OP_CYCLES = 'h06;
+  localparam int OP_AXI_WRITE = 'h07;
+  localparam int OP_AXI_READ = 'h08;
+  localparam int OP_RST_CORE_ON = 'h09;
+  localparam int OP_RST_CORE_OFF = 'h0A;
+  localparam int OP_RST_CTRL_ON = 'h0B;
+  localparam int OP_RST_CTRL_OFF = 'h0C;
+  localparam int OP_EGRESS = 'h0D;
+  localparam int OP_STALL_LIMIT = 'h0E;
+  localparam int OP_EXPECT_IRQ = 'h0F;
+  localparam int OP_MARK = 'h10;
+  localparam int OP_FIGURES = 'h11;
+  localparam int OP_W1C_RACE = 'h12;
+  localparam int OP_CHECK_TIME = 'h13;
+  localparam int OP_WAIT_TICKS = 'h14;
+  localparam int OP_AXI_RW = 'h15;
+
+  // Clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_ctrl = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ctrl_n = 1'b0;
+  real period_ns = 0.98;
+
+  // Ingress
+  logic ing_valid = 1'b0;
+  logic ing_ready;
+  logic [95:0] ing_llr = '0;
+  logic ing_sop = 1'b0;
+  logic ing_eop = 1'b0;
+  logic [47:0] ing_desc = '0;
+
+  // Egress
+  logic egr_valid;
+  logic egr_ready = 1'b0;
+  logic [127:0] egr_data;
+  logic egr_sop;
+  logic egr_eop;
+  logic [15:0] egr_status;
+
+  // Register file
+  logic irq;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // Scan, held off in the func mode
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  ldpc_top dut (
+    .clk_core(clk_core),
+    .clk_ctrl(clk_ctrl),
+    .rst_core_n(rst_core_n),
+    .rst_ctrl_n(rst_ctrl_n),
+    .irq(irq),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_llr(ing_llr),
+    .ing_sop(ing_sop),
+    .ing_eop(ing_eop),
+    .ing_desc(ing_desc),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data),
+    .egr_sop(egr_sop),
+    .egr_eop(egr_eop),
+    .egr_status(egr_status),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // Case tables
+  logic [151:0] word_mem [WORDS_MAX];
+  logic [151:0] beat_mem [BEATS_MAX];
+  logic [63:0] unit_mem [UNITS_MAX];
+  logic [127:0] cmd_mem [CMDS_MAX];
+  logic [255:0] note_mem [NOTES_MAX];
+  string test_name = "workload";
+
+  // Bench state
+  int errors = 0;
+  bit armed = 1'b0;
+  longint cycle = 0;
+  longint core_cycles = 0;
+  int watchdog_limit = 2000000;
+  longint watchdog_start = 0;
+
+  // Fail with a message and stop after too many
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    $error("%s", message);
+    if (errors >= ERRORS_MAX) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endtask
+
+  // Step a xorshift generator, the same in every simulator
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Generate both clocks with aligned rising edges
+  /* verilator lint_off ZERODLY */
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.98;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_ctrl = ~clk_ctrl;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // Track the time base: ticks of 64 core cycles from the end of rst_core_n
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_cycles <= 0;
+    else
+      core_cycles <= core_cycles + 1;
+  end
+
+  function automatic logic [15:0] time_base();
+    return 16'(core_cycles >> 6);
+  endfunction
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (cycle - watchdog_start > longint'(watchdog_limit)) begin
+      fail($sformatf("watchdog: %0d core cycles without finishing", watchdog_limit));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ingress driver and rst_core_n
+  // ---------------------------------------------------------------------------
+
+  int send_queue [$];
+  int current_unit = -1;
+  int current_mode = 0;
+  int word_index = 0;
+  int word_end = 0;
+  bit core_reset_request = 1'b0;
+  bit core_release_request = 1'b0;
+  int release_unit = -1;
+  bit check_first_word = 1'b0;
+  logic [31:0] ingress_random = 32'h1234_5678;
+  int stall_limit = 0;
+  int stall_count = 0;
+  int units_sent = 0;
+
+  // Expectations: one queue of unit numbers for each codeblock id
+  int expect_queue [64][$];
+  int outstanding = 0;
+  int records_done = 0;
+
+  function automatic bit ingress_idle();
+    return current_unit < 0 && send_queue.size() == 0 && !ing_valid;
+  endfunction
+
+  task automatic push_expectation(input int unit);
+    logic [63:0] entry;
+    logic [151:0] beat;
+    int id;
+    entry = unit_mem[unit];
+    if (entry[55:48] != 0) begin
+      beat = beat_mem[entry[44:32]];
+      id = int'(beat[133:128]);
+      expect_queue[id].push_back(unit);
+      outstanding++;
+    end
+  endtask
+
+  task automatic present_word(input int index);
+    logic [151:0] word;
+    logic [47:0] desc;
+    word = word_mem[index];
+    desc = word[143:96];
+    if (word[144])
+      desc[47:32] = desc[47:32] + time_base();
+    ing_valid <= 1'b1;
+    ing_llr <= word[95:0];
+    ing_desc <= desc;
+    ing_sop <= word[144];
+    ing_eop <= word[145];
+  endtask
+
+  always @(posedge clk_core) begin : ingress_driver
+    bit transfer;
+    bit present;
+    logic [63:0] entry;
+    transfer = ing_valid && ing_ready && rst_core_n;
+
+    // Check the word offered in the first cycle after reset
+    if (check_first_word) begin
+      check_first_word = 1'b0;
+      if (ing_ready !== 1'b1)
+        fail("ing_ready is low in the first cycle after rst_core_n");
+    end
+
+    // Account for the accepted word
+    if (transfer) begin
+      entry = unit_mem[current_unit];
+      if (word_index == int'(entry[15:0]))
+        push_expectation(current_unit);
+      word_index++;
+      if (word_index == word_end) begin
+        current_unit = -1;
+        units_sent++;
+      end
+    end
+
+    // Stall watch
+    if (ing_valid && !ing_ready && rst_core_n && stall_limit > 0) begin
+      stall_count++;
+      if (stall_count == stall_limit)
+        fail($sformatf("ing_ready held low for %0d cycles on unit %0d word %0d", stall_limit, current_unit, word_index));
+    end else begin
+      stall_count = 0;
+    end
+
+    if (core_reset_request) begin
+      // Assert rst_core_n and drop all traffic
+      core_reset_request = 1'b0;
+      rst_core_n <= 1'b0;
+      send_queue.delete();
+      current_unit = -1;
+      ing_valid <= 1'b0;
+      ing_sop <= 1'b0;
+      ing_eop <= 1'b0;
+    end else if (core_release_request) begin
+      // Release rst_core_n with a word offered at once
+      core_release_request = 1'b0;
+      rst_core_n <= 1'b1;
+      if (release_unit >= 0) begin
+        entry = unit_mem[release_unit];
+        current_unit = release_unit;
+        current_mode = 0;
+        word_index = int'(entry[15:0]);
+        word_end = word_index + int'(entry[31:16]);
+        ing_valid <= 1'b1;
+        ing_llr <= word_mem[word_index][95:0];
+        ing_desc <= word_mem[word_index][143:96];
+        ing_sop <= word_mem[word_index][144];
+        ing_eop <= word_mem[word_index][145];
+        check_first_word = 1'b1;
+      end
+    end else if (rst_core_n && (!ing_valid || transfer)) begin
+      // Offer the next word
+      if (current_unit < 0 && send_queue.size() > 0) begin
+        current_unit = send_queue[0] & 'hFFFF;
+        current_mode = send_queue[0] >> 16;
+        void'(send_queue.pop_front());
+        entry = unit_mem[current_unit];
+        word_index = int'(entry[15:0]);
+        word_end = word_index + int'(entry[31:16]);
+      end
+      present = current_unit >= 0;
+      if (present && current_mode == 1) begin
+        ingress_random = next_random(ingress_random);
+        present = ingress_random[1:0] != 2'b00;
+      end
+      if (present)
+        present_word(word_index);
+      else begin
+        ing_valid <= 1'b0;
+        ing_sop <= 1'b0;
+        ing_eop <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress ready and record checker
+  // ---------------------------------------------------------------------------
+
+  int egress_mode = 0;
+  int egress_p1 = 0;
+  int egress_p2 = 0;
+  int egress_count = 0;
+  bit egress_hold = 1'b0;
+  logic [31:0] egress_random = 32'h8765_4321;
+
+  always @(posedge clk_core) begin : egress_ready_driver
+    bit ready;
+    ready = 1'b1;
+    case (egress_mode)
+      1: begin
+        egress_random = next_random(egress_random);
+        ready = int'(egress_random[7:0]) < egress_p1;
+      end
+      2: begin
+        // Stall for p1 cycles, then accept for p2 cycles
+        egress_count++;
+        if (egress_count >= egress_p1 + egress_p2)
+          egress_count = 0;
+        ready = egress_count >= egress_p1;
+      end
+      3: ready = 1'b0;
+      default: ready = 1'b1;
+    endcase
+    if (egress_hold || !rst_core_n)
+      ready = 1'b0;
+    egr_ready <= ready;
+  end
+
+  int record_unit = -1;
+  int record_beat = 0;
+  int record_beats = 0;
+  int record_id = 0;
+  logic [1:0] record_core = '0;
+  logic [15:0] status_mask = 16'h9FFF;
+  longint first_eop_cycle = -1;
+  longint last_eop_cycle = -1;
+  longint measured_bits = 0;
+  int measured_records = 0;
+  bit quiet_records = 1'b0;
+
+  // Previous-edge samples for the hold rule
+  logic past_rst_core_n = 1'b0;
+  logic past_egr_valid = 1'b0;
+  logic past_egr_ready = 1'b0;
+  logic [127:0] past_egr_data = '0;
+  logic past_egr_sop = 1'b0;
+  logic past_egr_eop = 1'b0;
+  logic [15:0] past_egr_status = '0;
+
+  function automatic int first_difference(input logic [127:0] got, input logic [127:0] want);
+    for (int bit_index = 0; bit_index < 128; bit_index++)
+      if (got[bit_index] !== want[bit_index])
+        return bit_index;
+    return -1;
+  endfunction
+
+  always @(posedge clk_core) begin : egress_checker
+    logic [151:0] expected;
+    logic [63:0] entry;
+    int id;
+    int difference;
+
+    if (!rst_core_n) begin
+      // Reset drops every open codeblock and any record in flight
+      for (int queue_id = 0; queue_id < 64; queue_id++)
+        expect_queue[queue_id].delete();
+      outstanding = 0;
+      record_unit = -1;
+      if (armed && !past_rst_core_n) begin
+        if (ing_ready !== 1'b0)
+          fail("ing_ready is not low while rst_core_n is asserted");
+        if (egr_valid !== 1'b0)
+          fail("egr_valid is not low while rst_core_n is asserted");
+      end
+    end else if (armed) begin
+      // Control outputs are never unknown
+      if ($isunknown(ing_ready) || $isunknown(egr_valid))
+        fail($sformatf("unknown control output: ing_ready %b egr_valid %b", ing_ready, egr_valid));
+      if (egr_valid === 1'b1 && $isunknown({egr_sop, egr_eop, egr_status}))
+        fail($sformatf("unknown egress framing or status: sop %b eop %b status %h", egr_sop, egr_eop, egr_status));
+
+      // Held valid keeps its data
+      if (past_rst_core_n && past_egr_valid && !past_egr_ready) begin
+        if (egr_valid !== 1'b1)
+          fail("egr_valid dropped before its beat was accepted");
+        else if (egr_data !== past_egr_data || egr_sop !== past_egr_sop || egr_eop !== past_egr_eop || egr_status !== past_egr_status)
+          fail($sformatf("egress beat changed while held: status %h -> %h, sop %b -> %b, eop %b -> %b, data %h -> %h",
+            past_egr_status, egr_status, past_egr_sop, egr_sop, past_egr_eop, egr_eop, past_egr_data, egr_data));
+      end
+
+      // Accepted beat
+      if (egr_valid === 1'b1 && egr_ready) begin
+        if (record_unit < 0) begin
+          id = int'(egr_status[5:0]);
+          if (egr_sop !== 1'b1)
+            fail($sformatf("egress beat outside a record without egr_sop (status %h)", egr_status));
+          else if (expect_queue[id].size() == 0)
+            fail($sformatf("unexpected record for codeblock id %0d, status %h, data %h", id, egr_status, egr_data));
+          else begin
+            record_unit = expect_queue[id].pop_front();
+            entry = unit_mem[record_unit];
+            record_beat = 0;
+            record_beats = int'(entry[55:48]);
+            record_id = id;
+            record_core = egr_status[14:13];
+          end
+        end else if (egr_sop === 1'b1) begin
+          fail($sformatf("egr_sop inside the record of id %0d at beat %0d", record_id, record_beat));
+        end
+
+        if (record_unit >= 0) begin
+          entry = unit_mem[record_unit];
+          expected = beat_mem[int'(entry[47:32]) + record_beat];
+          if ((egr_status & status_mask) !== (expected[143:128] & status_mask))
+            fail($sformatf("record of id %0d (unit %0d) beat %0d: status %h, expected %h (core bits ignored)",
+              record_id, record_unit, record_beat, egr_status, expected[143:128]));
+          if (egr_status[14:13] !== record_core)
+            fail($sformatf("record of id %0d: core field changed from %0d to %0d at beat %0d", record_id, record_core, egr_status[14:13], record_beat));
+          difference = first_difference(egr_data, expected[127:0]);
+          if (difference >= 0)
+            fail($sformatf("record of id %0d (unit %0d) beat %0d: decoded bit %0d is %b, expected %b; data %h, expected %h",
+              record_id, record_unit, record_beat, 128 * record_beat + difference, egr_data[difference], expected[difference],
+              egr_data, expected[127:0]));
+          if (egr_sop !== expected[144] || egr_eop !== expected[145])
+            fail($sformatf("record of id %0d beat %0d of %0d: sop %b eop %b, expected sop %b eop %b",
+              record_id, record_beat, record_beats, egr_sop, egr_eop, expected[144], expected[145]));
+          record_beat++;
+          if (egr_eop === 1'b1 || record_beat == record_beats) begin
+            if (!quiet_records)
+              $display("bench: record id %0d, %0d beats, status %h, checked at cycle %0d", record_id, record_beat, egr_status, cycle);
+            if (first_eop_cycle < 0)
+              first_eop_cycle = cycle;
+            else begin
+              measured_bits += 10 * longint'(entry[62:56]);
+              measured_records++;
+            end
+            last_eop_cycle = cycle;
+            record_unit = -1;
+            outstanding--;
+            records_done++;
+          end
+        end
+      end
+    end
+
+    past_rst_core_n <= rst_core_n;
+    past_egr_valid <= egr_valid === 1'b1;
+    past_egr_ready <= egr_ready;
+    past_egr_data <= egr_data;
+    past_egr_sop <= egr_sop;
+    past_egr_eop <= egr_eop;
+    past_egr_status <= egr_status;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master and its checks
+  // ---------------------------------------------------------------------------
+
+  logic past_rst_ctrl_n = 1'b0;
+  logic past_bvalid = 1'b0;
+  logic past_bready = 1'b0;
+  logic [1:0] past_bresp = '0;
+  logic past_rvalid = 1'b0;
+  logic past_rready = 1'b0;
+  logic [31:0] past_rdata = '0;
+  logic [1:0] past_rresp = '0;
+  bit irq_seen = 1'b0;
+  int writes_answered = 0;
+  int reads_taken = 0;
+  int reads_answered = 0;
+  int addresses_taken = 0;
+  int data_taken = 0;
+
+  always @(posedge clk_ctrl) begin : axi_checker
+    if (!rst_ctrl_n) begin
+      if (armed && !past_rst_ctrl_n) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+          fail($sformatf("AXI readys not low while rst_ctrl_n is asserted: aw %b w %b ar %b", s_axi_awready, s_axi_wready, s_axi_arready));
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+          fail($sformatf("AXI response while rst_ctrl_n is asserted: bvalid %b rvalid %b", s_axi_bvalid, s_axi_rvalid));
+        if (irq !== 1'b0)
+          fail("irq is not low while rst_ctrl_n is asserted");
+      end
+    end else if (armed && past_rst_ctrl_n) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
+        fail($sformatf("unknown AXI control output: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+          s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+      if (past_bvalid && !past_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== past_bresp))
+        fail("s_axi_bvalid or s_axi_bresp changed before the response was accepted");
+      if (past_rvalid && !past_rready && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== past_rdata || s_axi_rresp !== past_rresp))
+        fail($sformatf("read response changed before it was accepted: rvalid %b, rdata %h -> %h", s_axi_rvalid, past_rdata, s_axi_rdata));
+      if (s_axi_bvalid === 1'b1 && writes_answered >= (addresses_taken < data_taken ? addresses_taken : data_taken))
+        fail("s_axi_bvalid without an outstanding write");
+      if (s_axi_rvalid === 1'b1 && reads_answered >= reads_taken)
+        fail("s_axi_rvalid without an outstanding read");
+      if (irq === 1'b1)
+        irq_seen = 1'b1;
+    end
+
+    // Count handshakes, cleared by the reset of the slave
+    if (!rst_ctrl_n) begin
+      addresses_taken = 0;
+      data_taken = 0;
+      writes_answered = 0;
+      reads_taken = 0;
+      reads_answered = 0;
+    end else begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        addresses_taken++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_taken++;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready)
+        writes_answered++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        reads_taken++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready)
+        reads_answered++;
+    end
+    past_rst_ctrl_n <= rst_ctrl_n;
+    past_bvalid <= s_axi_bvalid === 1'b1;
+    past_bready <= s_axi_bready;
+    past_bresp <= s_axi_bresp;
+    past_rvalid <= s_axi_rvalid === 1'b1;
+    past_rready <= s_axi_rready;
+    past_rdata <= s_axi_rdata;
+    past_rresp <= s_axi_rresp;
+  end
+
+  localparam int AXI_TIMEOUT = 4000;
+
+  // Write one register: order 0 both at once, 1 address first, 2 data first
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, input int gap, input int response_delay);
+    bit address_done;
+    bit data_done;
+    bit took_address;
+    bit took_data;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    @(posedge clk_ctrl);
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    s_axi_bready <= response_delay == 0;
+    if (order != 2)
+      s_axi_awvalid <= 1'b1;
+    if (order != 1)
+      s_axi_wvalid <= 1'b1;
+
+    // Address and data phases
+    while (!(address_done && data_done)) begin
+      @(posedge clk_ctrl);
+      if (s_axi_bvalid === 1'b1)
+        fail($sformatf("write response to %h before its address and data were taken", address));
+      took_address = s_axi_awvalid && s_axi_awready === 1'b1;
+      took_data = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (took_address) begin
+        address_done = 1'b1;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (took_data) begin
+        data_done = 1'b1;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (order == 1 && took_address && !data_done) begin
+        repeat (gap) @(posedge clk_ctrl);
+        s_axi_wvalid <= 1'b1;
+      end
+      if (order == 2 && took_data && !address_done) begin
+        repeat (gap) @(posedge clk_ctrl);
+        s_axi_awvalid <= 1'b1;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h not taken: awready %b wready %b", address, s_axi_awready, s_axi_wready));
+        return;
+      end
+    end
+
+    // Response phase, back-pressured when asked
+    waited = 0;
+    if (response_delay > 0) begin
+      while (s_axi_bvalid !== 1'b1) begin
+        @(posedge clk_ctrl);
+        waited++;
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("no write response from %h while bready is low", address));
+          return;
+        end
+      end
+      repeat (response_delay) @(posedge clk_ctrl);
+      s_axi_bready <= 1'b1;
+    end
+    do begin
+      @(posedge clk_ctrl);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no write response from %h", address));
+        return;
+      end
+    end while (!(s_axi_bvalid === 1'b1 && s_axi_bready));
+    if (s_axi_bresp !== 2'b00)
+      fail($sformatf("write to %h answered with bresp %b", address, s_axi_bresp));
+    s_axi_bready <= 1'b0;
+  endtask
+
+  // Read one register
+  task automatic axi_read(input logic [11:0] address, input int response_delay, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    data = '0;
+    @(posedge clk_ctrl);
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= response_delay == 0;
+    do begin
+      @(posedge clk_ctrl);
+      if (s_axi_rvalid === 1'b1)
+        fail($sformatf("read response from %h before its address was taken", address));
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not taken: arready %b", address, s_axi_arready));
+        return;
+      end
+    end while (s_axi_arready !== 1'b1);
+    s_axi_arvalid <= 1'b0;
+    waited = 0;
+    if (response_delay > 0) begin
+      while (s_axi_rvalid !== 1'b1) begin
+        @(posedge clk_ctrl);
+        waited++;
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("no read response from %h while rready is low", address));
+          return;
+        end
+      end
+      repeat (response_delay) @(posedge clk_ctrl);
+      s_axi_rready <= 1'b1;
+    end
+    do begin
+      @(posedge clk_ctrl);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no read response from %h", address));
+        return;
+      end
+    end while (!(s_axi_rvalid === 1'b1 && s_axi_rready));
+    data = s_axi_rdata;
+    if (s_axi_rresp !== 2'b00)
+      fail($sformatf("read of %h answered with rresp %b", address, s_axi_rresp));
+    s_axi_rready <= 1'b0;
+  endtask
+
+  // Read and write one address in the same cycle
+  task automatic axi_read_write(input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value,
+                                input logic [31:0] mask);
+    longint read_edge;
+    longint write_edge;
+    longint edge_count;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    logic [31:0] value;
+    bit have_value;
+    bit write_answered;
+    int waited;
+    write_answered = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    have_value = 1'b0;
+    read_edge = 0;
+    write_edge = 0;
+    edge_count = 0;
+    waited = 0;
+    @(posedge clk_ctrl);
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= 4'hF;
+    s_axi_araddr <= address;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    while (!(address_done && data_done && read_done && have_value && write_answered)) begin
+      @(posedge clk_ctrl);
+      edge_count++;
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_done = 1'b1;
+        s_axi_awvalid <= 1'b0;
+        write_edge = edge_count > write_edge ? edge_count : write_edge;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        data_done = 1'b1;
+        s_axi_wvalid <= 1'b0;
+        write_edge = edge_count > write_edge ? edge_count : write_edge;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_done = 1'b1;
+        s_axi_arvalid <= 1'b0;
+        read_edge = edge_count;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && !have_value) begin
+        value = s_axi_rdata;
+        have_value = 1'b1;
+        s_axi_rready <= 1'b0;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && !write_answered) begin
+        write_answered = 1'b1;
+        s_axi_bready <= 1'b0;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read and write of %h together did not finish", address));
+        return;
+      end
+    end
+    if (read_edge <= write_edge) begin
+      if ((value & mask) !== (old_value & mask))
+        fail($sformatf("read of %h in the cycle of its write gave %h, expected the old value %h (mask %h)", address, value, old_value, mask));
+    end else if ((value & mask) !== (data & mask))
+      fail($sformatf("read of %h after its write gave %h, expected %h (mask %h)", address, value, data, mask));
+    $display("bench: read and write of %h together, read at edge %0d, write at edge %0d, read %h", address, read_edge, write_edge, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command interpreter
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sent(input int limit);
+    int waited;
+    waited = 0;
+    while (!ingress_idle()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ingress did not finish in %0d cycles: unit %0d, word %0d, ing_ready %b", limit, current_unit, word_index, ing_ready));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string pending_ids();
+    string text;
+    text = "";
+    for (int id = 0; id < 64; id++)
+      if (expect_queue[id].size() > 0)
+        text = {text, $sformatf(" %0d(unit %0d)", id, expect_queue[id][0])};
+    return text;
+  endfunction
+
+  task automatic wait_records(input int limit);
+    int waited;
+    int last_done;
+    wait_sent(limit);
+    waited = 0;
+    last_done = records_done;
+    while (outstanding > 0 || record_unit >= 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (records_done != last_done) begin
+        last_done = records_done;
+        waited = 0;
+      end
+      if (waited > limit) begin
+        fail($sformatf("no record for %0d cycles; still expected for ids%s", limit, pending_ids()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic print_note(input int index);
+    logic [255:0] text;
+    string message;
+    text = note_mem[index];
+    message = "";
+    for (int byte_index = 31; byte_index >= 0; byte_index--)
+      if (text[8 * byte_index +: 8] != 8'h00)
+        message = $sformatf("%s%c", message, text[8 * byte_index +: 8]);
+    $display("bench: %s", message);
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input int delay);
+    logic [31:0] value;
+    axi_read(address, delay, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic release_ctrl(input logic [11:0] write_address, input logic [31:0] write_data,
+                              input logic [11:0] read_address, input logic [31:0] read_expected);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_answered;
+    bit read_answered;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    waited = 0;
+    @(posedge clk_ctrl);
+    rst_ctrl_n <= 1'b1;
+    s_axi_awaddr <= write_address;
+    s_axi_wdata <= write_data;
+    s_axi_wstrb <= 4'hF;
+    s_axi_araddr <= read_address;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+
+    // The first edge after reset must take all three
+    @(posedge clk_ctrl);
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b1)
+      fail($sformatf("AXI not ready in the first cycle after rst_ctrl_n: awready %b wready %b arready %b",
+        s_axi_awready, s_axi_wready, s_axi_arready));
+    while (1) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_done = 1'b1;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        data_done = 1'b1;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        read_done = 1'b1;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && !write_answered) begin
+        write_answered = 1'b1;
+        s_axi_bready <= 1'b0;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && !read_answered) begin
+        read_answered = 1'b1;
+        s_axi_rready <= 1'b0;
+        if (s_axi_rdata !== read_expected)
+          fail($sformatf("first read after rst_ctrl_n of %h gave %h, expected %h", read_address, s_axi_rdata, read_expected));
+      end
+      if (address_done && data_done && read_done && write_answered && read_answered)
+        break;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail("AXI accesses after rst_ctrl_n did not finish");
+        return;
+      end
+      @(posedge clk_ctrl);
+    end
+  endtask
+
+  // One trial of a W1C write against a new event of the same bit
+  task automatic w1c_race(input int offset, input int unit, input logic [31:0] mask);
+    logic [31:0] value;
+    irq_seen = 1'b0;
+    send_queue.push_back(unit);
+    wait_sent(AXI_TIMEOUT);
+    repeat (offset) @(posedge clk_ctrl);
+    axi_write(12'h00C, mask, 4'hF, 0, 0, 0);
+    repeat (64) @(posedge clk_ctrl);
+    axi_read(12'h00C, 0, value);
+    $display("bench: W1C trial at offset %0d: irq seen %0d, IRQ_STATUS %h", offset, irq_seen, value);
+    if ((value & mask) == 0 && !irq_seen)
+      fail($sformatf("W1C at offset %0d met the event and lost it: IRQ_STATUS %h, irq never rose", offset, value));
+  endtask
+
+  task automatic print_figures();
+    longint cycles;
+    real mbps;
+    cycles = last_eop_cycle - first_eop_cycle;
+    if (measured_records < 1 || cycles <= 0) begin
+      fail("no steady-state interval to measure");
+      return;
+    end
+    mbps = real'(measured_bits) / (real'(cycles) * period_ns) * 1000.0;
+    $display("bench: %0d codeblocks, %0d information bits in %0d core cycles at %f ns", measured_records, measured_bits, cycles, period_ns);
+    $display("FIGURE throughput_mbps %0.1f", mbps);
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  task automatic run_commands();
+    logic [127:0] command;
+    int op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    logic [31:0] value;
+    logic [15:0] start_tick;
+    for (int index = 0; index < CMDS_MAX; index++) begin
+      command = cmd_mem[index];
+      op = int'(command[127:120]);
+      a = command[119:96];
+      b = command[95:64];
+      c = command[63:32];
+      d = command[31:0];
+      case (op)
+        OP_END: return;
+        OP_NOTE: print_note(int'(b));
+        OP_WATCHDOG: begin
+          watchdog_limit = int'(b);
+          watchdog_start = cycle;
+        end
+        OP_SEND:
+          for (int unit = int'(b); unit < int'(b) + int'(c); unit++)
+            send_queue.push_back(unit | (int'(a) << 16));
+        OP_WAIT_SENT: wait_sent(int'(b));
+        OP_WAIT_RECORDS: wait_records(int'(b));
+        OP_CYCLES: wait_core(int'(b));
+        OP_AXI_WRITE: axi_write(a[11:0], b, a[15:12], int'(a[17:16]), int'(a[23:18]), int'(c));
+        OP_AXI_READ: check_read(a[11:0], b, c, int'(d));
+        OP_RST_CORE_ON: begin
+          egress_hold = 1'b1;
+          wait_core(2);
+          core_reset_request = 1'b1;
+          wait_core(2);
+        end
+        OP_RST_CORE_OFF: begin
+          release_unit = int'(b) - 1;
+          egress_hold = 1'b0;
+          core_release_request = 1'b1;
+          wait_core(2);
+        end
+        OP_RST_CTRL_ON: begin
+          @(posedge clk_ctrl);
+          rst_ctrl_n <= 1'b0;
+          @(posedge clk_ctrl);
+        end
+        OP_RST_CTRL_OFF: release_ctrl(a[11:0], b, c[11:0], d);
+        OP_EGRESS: begin
+          egress_mode = int'(a);
+          egress_p1 = int'(b);
+          egress_p2 = int'(c);
+          egress_count = 0;
+        end
+        OP_STALL_LIMIT: stall_limit = int'(b);
+        OP_EXPECT_IRQ: begin
+          @(posedge clk_ctrl);
+          if (irq !== b[0])
+            fail($sformatf("irq is %b, expected %b", irq, b[0]));
+        end
+        OP_MARK: begin
+          first_eop_cycle = -1;
+          last_eop_cycle = -1;
+          measured_bits = 0;
+          measured_records = 0;
+        end
+        OP_FIGURES: print_figures();
+        OP_W1C_RACE: w1c_race(int'(b), int'(c), d);
+        OP_CHECK_TIME: begin
+          axi_read(12'h014, 0, value);
+          if (int'(value[15:0]) > int'(time_base()) + 1 || int'(value[15:0]) + 2 < int'(time_base()))
+            fail($sformatf("TIME reads %0d, the time base is %0d", value[15:0], time_base()));
+          else
+            $display("bench: TIME reads %0d at time base %0d", value[15:0], time_base());
+        end
+        OP_WAIT_TICKS: begin
+          start_tick = time_base();
+          while (16'(time_base() - start_tick) < b[15:0])
+            @(posedge clk_core);
+        end
+        OP_AXI_RW: axi_read_write(a[11:0], b, c, d);
+        default: fail($sformatf("unknown command %h at line %0d of the case", op, index));
+      endcase
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  // Run once: the block ends in $finish, and it is an always block so that
+  // its tasks may drive the ports with nonblocking assignments.
+  always begin : main
+    string prefix;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    prefix = {"tests/cases/", test_name};
+    for (int index = 0; index < CMDS_MAX; index++)
+      cmd_mem[index] = '0;
+    $readmemh({prefix, "_words.hex"}, word_mem);
+    $readmemh({prefix, "_units.hex"}, unit_mem);
+    $readmemh({prefix, "_beats.hex"}, beat_mem);
+    $readmemh({prefix, "_cmds.hex"}, cmd_mem);
+    $readmemh({prefix, "_notes.hex"}, note_mem);
+    $display("bench: test %s, clk_core period %f ns", test_name, period_ns);
+
+    // Hold both resets, then release them on a common edge
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    repeat (16) @(posedge clk_core);
+    armed = 1'b1;
+    @(posedge clk_ctrl);
+    rst_ctrl_n <= 1'b1;
+    release_unit = -1;
+    core_release_request = 1'b1;
+    wait_core(2);
+
+    run_commands();
+
+    // Let stray records show, then close
+    wait_core(256);
+    if (outstanding > 0 || record_unit >= 0)
+      fail($sformatf("test ended with records still expected for ids%s", pending_ids()));
+    $display("bench: %0d records checked, %0d units sent, %0d errors", records_done, units_sent, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
