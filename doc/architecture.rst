@@ -137,8 +137,9 @@ cycle. The two beats are the two halves of the circulant.
   a circulant with shift S feeds check group ``h xor (S mod 2)``, with the
   cyclic shift ``ceil(S/2)`` for half 0 and ``floor(S/2)`` for half 1, over N =
   Z/2 lanes. Group 0 holds the even check rows and group 1 the odd ones.
-* Z of 48 or less (the small class): a slot holds a pair of codeblocks, one in
-  each half, which run the same rows in lockstep. Half h feeds group h, with
+* Z of 48 or less (the small class): a slot holds a pair of codeblocks of the
+  same Z and R, one in each half, which run the same rows in lockstep. Each
+  half has its own iteration cap. Half h feeds group h, with
   the shift S mod Z over N = Z lanes. A half may be empty. When one codeblock
   of a pair stops, its half stops writing and the other runs on.
 
@@ -189,23 +190,38 @@ difference and a right shift by N less the difference, each in three steps
 (coarse by 16, medium by 4, fine by 1), and a lane mask that picks one of
 the two, as in section 2.2 of the same paper.
 
-The first write-back of a pass comes exactly 10 cycles after its last read,
-and its write-backs follow one a cycle in read order. A beat read on an even
+The first write-back of a pass comes exactly 8 cycles after its last read
+(the read is in stage 2 and the write in stage 10), and its write-backs follow
+one a cycle in read order. A beat read on an even
 cycle is therefore written on an odd one, and the reverse, so bank 0 is read
 on even cycles and written on odd ones, and bank 1 the other way. No bank sees
 a read and a write in one cycle.
 
 Three interlocks hold reads, always for two cycles at a time:
 
-1. A pass starts only when its write-back can begin 10 cycles after its last
+1. A pass starts only when its write-back can begin 8 cycles after its last
    read without meeting the previous pass's write-backs. This matters when a
    short pass follows a long one.
 2. A scoreboard keeps one pending bit for each slot, column and half, set
-   when the half is read and cleared when it is written back. A read of a
-   pending half waits.
+   when the half is read and cleared in the cycle of its write-back, also
+   when that write is suppressed. A read of a pending half waits. The
+   scoreboard check and the rotation lookup are made in the same stage on the
+   same registered state, so a read that goes ahead always sees the rotation
+   of the write-back that released it.
 3. In a slot's first iteration, the first read of each column from 2 upwards
    takes its two beats from the slot's load buffer instead of the banks, and
    waits until they have arrived. Columns 0 and 1 read zeros.
+
+A slot that takes a new codeblock starts its first pass only when the other
+slot is free or has just ended an iteration, so that the two slots run the
+same row one after the other. With equal iteration counts they stay in step,
+and a pass then follows one of the same degree, or one after a row of a
+higher degree in schedule order, which the generator keeps rare.
+
+Each pass reads its two old C2V words (one a group) at its start. Its two
+new words wait in a write buffer and are written in cycles in which no C2V
+read is made. A pass of at least 6 cycles leaves room for its four accesses,
+and no word is read again before at least eight more passes.
 
 When a slot's iteration ends, its next pass may start before the termination
 decision is known. If the codeblock then stops, the write-backs of that pass
@@ -233,7 +249,8 @@ ingress packer   takes 16 LLRs a cycle and builds 288-bit beats
 deferral memory  8 fakeram7_256x256 holding 18 slots of 113 words
 arbiter          64-entry open-codeblock table, earliest-deadline-first
                  dispatch, iteration cap, deadline expiry
-dispatcher       two load engines, each feeding one core slot in load order
+dispatcher       a load context for each of the eight core slots, served by
+                 one read pipeline at one beat a cycle, in load order
 collector        natural-order decoded bits, 2 fakeram7_64x256, CRC24B
 egress           128-bit records with status
 register file    AXI4-Lite slave, configuration, counters, interrupt
@@ -243,10 +260,13 @@ Deferral memory
 ~~~~~~~~~~~~~~~
 
 The eight macros form one space of 2,048 words of 256 bits, word g in macro
-``g / 256`` at address ``g mod 256``. Deferral slot s (0 to 17) starts at word
-113 s. Beat b of a codeblock fills bits ``288b`` to ``288b + 287`` of its
+``g mod 8`` at address ``g / 8``, so that two consecutive words lie in two
+macros. Deferral slot s (0 to 17) starts at word 113 s. Beat b of a codeblock fills bits ``288b`` to ``288b + 287`` of its
 slot, so it starts in word ``b + floor(b/8)`` at bit ``32 (b mod 8)`` and
-spans two words. Beat b is column ``2 + b / H`` and half ``b mod H``, with H =
+spans two words, which are read together in one cycle. The macros have no
+write mask, so the ingress side assembles each word in order, with a carry
+register for the part of a beat that runs into the next word, and writes
+every word once and whole. Beat b is column ``2 + b / H`` and half ``b mod H``, with H =
 2 in the large class and 1 in the small class.
 
 Arbiter
@@ -256,8 +276,8 @@ The arbiter tracks each codeblock id (0 to 63) through the states free,
 arriving, deferred, decoding and waiting. A codeblock is dispatched to a core
 slot by earliest deadline first, among those fully arrived, and the head of
 that order waits for a slot of its class rather than being passed. In the
-small class the head is paired with the next small codeblock in deadline
-order when one is deferred. At most two codeblocks (or pairs) load at once.
+small class the head is paired with the next deferred codeblock of the same Z
+and R in deadline order, when there is one.
 The iteration cap is the descriptor's limit, lowered as the deadline nears.
 
 The table's messages, and the arbiter pipeline that reads the table and writes
@@ -271,6 +291,19 @@ The collector takes one read-out beat a cycle from one core at a time, and
 keeps the grant for a whole codeblock. It puts the bits in natural order
 (interleaving the even and odd halves in the large class), checks CRC24B over
 all K bits, and stores the codeblock in one of 32 buffers of 1,024 bits.
+
+Throughput
+----------
+
+At Z = 96 and R = 42 a slot needs 394 beats an iteration, and the two slots of
+a core interleave, so a pair of codeblocks takes at least 788 cycles an
+iteration. Six iterations and a 20-beat read-out for each codeblock give
+2,384 cycles a codeblock a core. The specification's goal of 1,575 Mb/s over
+four cores at 980 ps allows 2,488 cycles, which leaves 104 cycles a codeblock
+(17 an iteration) for holds and turnaround. The generator's figures for the
+schedule as built, with the holds of the interlocks, are in the schedule page
+(``doc/schedule.rst``). The workload run of the testbench measures the
+figure.
 
 Clocks, resets and modes
 ------------------------

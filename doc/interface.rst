@@ -58,12 +58,12 @@ ing_eop high. Its descriptor is read from ing_desc with the first word.
 =========== =====================================================================
 bits        field
 =========== =====================================================================
-6:0         lifting size Z, one of the 5G NR lifting sizes from 2 to 96
+6:0         lifting size Z, one of the 5G NR lifting sizes from 3 to 96
 12:7        active rows R, 4 to 42
 16:13       iteration limit, 1 to 15 (0 is taken as 1)
 22:17       codeblock id, 0 to 63
-31:23       reserved, write 0
-47:32       deadline, in ticks of the time base
+23          reserved, write 0
+47:24       deadline, in ticks of the time base
 =========== =====================================================================
 
 The codeblock carries the LLRs of columns 2 to 9 + R, column by column. Each
@@ -74,7 +74,8 @@ A codeblock therefore has exactly ``(R + 8) W`` words.
 The decoder drops a codeblock, counting it in CNT_DROPPED and setting
 IRQ_STATUS.DROPPED, when:
 
-* its descriptor has an invalid lifting size or row count;
+* its descriptor has an invalid lifting size or row count (Z = 2 is invalid,
+  since its 20 bits cannot hold a CRC24B);
 * ing_eop comes before the last word, or the last word lacks ing_eop (words
   are then discarded up to and including the next ing_eop);
 * its id is open and not waiting for a retransmission (a duplicate).
@@ -89,9 +90,11 @@ Within a codeblock the decoder may lower ing_ready for a few cycles.
 Time base and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The time base counts ticks of 64 core cycles in 16 bits, from 0 at the end of
-rst_core_n, and wraps. TIME reads it. A deadline D has ``remaining = (D -
-now)`` taken as a signed 16-bit number, and has passed when ``remaining <= 0``.
+The time base counts ticks of 1,024 core cycles (about 1 us) in 24 bits, from
+0 at the end of rst_core_n, and wraps. TIME reads it. A deadline D has
+``remaining = (D - now)`` taken as a signed 24-bit number, and has passed
+when ``remaining <= 0``. Deadlines reach about 8 s ahead, beyond any
+service-link round trip.
 
 Egress
 ------
@@ -170,12 +173,13 @@ Among the deferred codeblocks, the one with the least remaining time goes
 first (ties: the lower deferral slot). It goes to the lowest-numbered core
 that has a free slot and holds its class, or else to the lowest-numbered empty
 core. If no such slot is free it waits, and nothing passes it. In the small
-class it takes with it the next deferred small codeblock in the same order,
-when there is one. At most two codeblocks or pairs are loading at once.
-CONTROL.DISPATCH_EN at 0 holds all dispatch.
+class it takes with it the next deferred codeblock of the same Z and R in the
+same order, when there is one. CONTROL.DISPATCH_EN at 0 holds all dispatch.
 
 The iteration cap of a dispatched codeblock is its iteration limit, lowered
-to ``max(1, remaining >> CONTROL.ITER_SHIFT)`` when that is smaller.
+to ``max(1, remaining >> CONTROL.ITER_SHIFT)`` when that is smaller. A pair
+of Z = 96 codeblocks takes about 800 cycles an iteration, less than one tick,
+so the reset value of ITER_SHIFT (0) allows one iteration a tick.
 
 Registers
 ---------
@@ -189,14 +193,14 @@ rst_core_n, and wrap.
 address name         access reset        fields
 ======= ============ ====== ============ =========================================
 0x000   ID           RO     0x4C445043
-0x004   CONTROL      RW     0x00000033   0 DISPATCH_EN, 1 EARLY_TERM_EN,
+0x004   CONTROL      RW     0x00000003   0 DISPATCH_EN, 1 EARLY_TERM_EN,
                                          7:4 ITER_SHIFT
 0x008   STATUS       RO                  4:0 free deferral slots, 14:8 open
                                          codeblocks, 23:16 busy core slots
                                          (bit 2c + s for core c, slot s)
 0x00C   IRQ_STATUS   W1C    0            0 NACK, 1 EXPIRED, 2 DROPPED
 0x010   IRQ_ENABLE   RW     0            as IRQ_STATUS
-0x014   TIME         RO                  15:0 time base
+0x014   TIME         RO                  23:0 time base
 0x020   CNT_ARRIVED  RO     0            codeblocks accepted into a slot
 0x024   CNT_ACK      RO     0            records with ack
 0x028   CNT_NACK     RO     0            records without ack
@@ -218,8 +222,9 @@ Resets
 
 rst_core_n alone clears the whole codeblock path: the table, the deferral
 slots, the cores, the collector, the egress, the time base and the counters.
-Every open codeblock is dropped without a record. ing_ready and egr_valid are
-low while it is asserted. The register file and irq keep their state, and
+Every open codeblock is dropped without a record, and a record being sent is
+cut short without egr_eop. ing_ready and egr_valid are low while it is
+asserted. The register file and irq keep their state, and
 AXI4-Lite accesses go on; counters read 0.
 
 rst_ctrl_n alone resets the register file: CONTROL and the interrupt
@@ -258,13 +263,14 @@ bits        cb_in_desc field
 1           header (cb_in_llr is then ignored)
 8:2         lifting size Z (header)
 14:9        active rows R (header)
-18:15       iteration cap, 1 to 15 (header)
+18:15       iteration cap of half 0, 1 to 15 (header)
 24:19       id of the codeblock in half 0, or of the only one (header)
 30:25       id of the codeblock in half 1, small class (header)
 31          half 0 holds a codeblock (header)
 32          half 1 holds a codeblock, small class (header)
 33          early termination enabled (header)
-39:34       reserved, 0
+37:34       iteration cap of half 1, small class (header)
+39:38       reserved, 0
 =========== ===================================================================
 
 A header is taken only by a free slot. The beats follow in load order: for
