@@ -119,3 +119,97 @@ Review of the first plan
      - The figure counts K = 10Z bits of each codeblock, with holds
        included.
      - The workload run's throughput figure.
+
+Review of the revised plan
+--------------------------
+
+The plan was reviewed again after it was revised into this specification.
+These findings came from a cycle model of the two slots and the interlocks,
+and from the memories' ports as the kit gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Throughput: at Z = 96 and R = 42, the write-back window holds a
+       shorter pass behind a longer one, and slots that start 300 cycles
+       apart stay out of step, so a codeblock takes 2,528 to 2,867 cycles
+       against the 2,488 that 1,575 Mb/s allows.
+     - serious
+     - The first write-back comes 8 cycles after the last read, as the stage
+       table gives, and a new codeblock starts only when the other slot is
+       free or at the end of an iteration, so both slots run the same row in
+       turn. The generator orders rows and columns for this case.
+     - The generator's cycles per iteration and the workload run's
+       throughput figure.
+   * - Small-class pairing of a Z = 32, R = 42 codeblock with a Z = 16,
+       R = 10 one decodes the second with the wrong shifts and rows.
+     - serious
+     - A pair shares Z and R, and each half carries its own cap.
+     - Testbench run with small codeblocks of mixed Z and R.
+   * - A suppressed write-back (the pass after a stop, or a stopped half of a
+       pair) never clears its scoreboard bit, so the read-out waits forever.
+     - serious
+     - A scoreboard bit clears in its write-back cycle whether or not the
+       write is made.
+     - Testbench runs with early termination, alone and in pairs.
+   * - The C2V macros have one port: a pass's two new words meet the next
+       pass's reads of its old words (row 0 at d = 8: cycle 20).
+     - serious
+     - New words wait in a write buffer and use cycles with no read.
+     - Every decoding run, bit-exact against the model.
+   * - Deadlines of 16 bits in 64-cycle ticks reach 2 ms, less than the
+       service-link round trip, so a NACKed codeblock expires before its
+       retransmission can arrive.
+     - serious
+     - Ticks of 1,024 cycles and 24-bit deadlines reach about 8 s.
+     - Testbench HARQ run with a retransmission after a NACK.
+   * - Same-cycle table races, such as an expiry of the head in the cycle
+       that the dispatcher picks it, free a deferral slot that is still being
+       loaded.
+     - serious
+     - The arbiter pipeline and its priorities are model-checked, and its
+       page (``doc/arbiter.rst``) gives each rule.
+     - Open: the Murphi models and the tests made from their
+       counterexamples.
+   * - Two load engines are tied up for a whole first iteration each, since
+       the last column is read late, so freed core slots wait.
+     - moderate
+     - A load context for each core slot, and deferral words interleaved
+       over the eight macros so that one read pipeline gives a beat a cycle.
+     - The workload run's throughput figure.
+   * - The macros have no write mask, so writing a beat as two words wipes
+       part of its neighbour.
+     - moderate
+     - Each word is assembled in order and written once and whole.
+     - Every decoding run, bit-exact against the model.
+   * - An ITER_SHIFT of 3 allots 512 cycles an iteration, against about 830.
+     - moderate
+     - Ticks of 1,024 cycles and an ITER_SHIFT of 0 allow one iteration a
+       tick.
+     - Testbench HARQ run with a near deadline.
+   * - A rotation lookup made before a forwarded scoreboard release reads
+       the old rotation.
+     - moderate
+     - The check and the lookup are made in one stage on the same state.
+     - Every decoding run, bit-exact against the model.
+   * - The floorplan, pins, power grid and port budgets were not derived.
+     - moderate
+     - The specification's floorplan section derives them from the first
+       synthesis.
+     - Open: the floorplan section and the placed runs.
+   * - At Z = 2 a codeblock's 20 bits cannot hold a CRC24B.
+     - minor
+     - Z = 2 is an invalid descriptor, and the codeblock is dropped.
+     - Testbench framing run.
+   * - The phase of clk_ctrl against clk_core at the ports, and a record cut
+       by a core reset, are not stated.
+     - minor
+     - The integration notes bound the skew between the two clock roots, and
+       the interface specification says that a core reset cuts a record
+       short without egr_eop.
+     - Testbench reset run.
