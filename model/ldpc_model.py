@@ -230,7 +230,7 @@ def decode(z, rows, llrs, cap, early_term):
             raise ValueError(f"column {col} needs {z} LLRs in {LLR_MIN}..{LLR_MAX}")
         posterior[col * z:(col + 1) * z] = values
 
-    # compressed C2V of each row: min1', min2', idx and signs
+    # C2V of each row as min1', min2', idx and the sign of each position
     c2v = []
     for index in plan.rows:
         zeros = np.zeros(z, dtype=np.int16)
@@ -266,9 +266,10 @@ def decode(z, rows, llrs, cap, early_term):
             # new C2V and posterior
             parity = np.logical_xor.reduce(sign, axis=0)
             magnitude_new = np.where(positions == idx, min2, min1)
-            c2v_new = np.where(sign ^ parity, -magnitude_new, magnitude_new)
+            c2v_sign = sign ^ parity
+            c2v_new = np.where(c2v_sign, -magnitude_new, magnitude_new)
             written = np.clip(v2c + c2v_new, POSTERIOR_MIN, POSTERIOR_MAX).astype(np.int16)
-            c2v[number] = (min1, min2, idx, sign)
+            c2v[number] = (min1, min2, idx, c2v_sign)
 
             # record the termination flags
             hard_read = read < 0
