@@ -12,15 +12,16 @@ ROWS = 42
 COLUMNS = 52
 CORE_ROWS = 4
 SET_BASES = (2, 3, 5, 7, 9, 11, 13, 15)
+MIN_LIFTING = 3
 MAX_LIFTING = 96
-LIFTING_SIZES = sorted(a << j for a in SET_BASES for j in range(8) if a << j <= MAX_LIFTING)
+LIFTING_SIZES = sorted(a << j for a in SET_BASES for j in range(8) if MIN_LIFTING <= a << j <= MAX_LIFTING)
 
 # Pass timing of the core
-WRITE_DELAY = 10
+WRITE_DELAY = 8
 HOLD_STEP = 2
 IDEAL_PER_ITERATION = 394
 
-SEARCH_SEED = 4
+SEARCH_SEED = 1
 SEARCH_MOVES = 60000
 
 REPO_ROOT = Path(__file__).resolve().parent.parent
