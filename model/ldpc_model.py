@@ -160,14 +160,9 @@ def make_codeblock(z, rows, snr_db, seed, corrupt=0):
     rng = np.random.default_rng(seed)
 
     # draw the payload and attach CRC24B
-    # At Z = 2 the 20 bits cannot hold the CRC, so they are all random and such a
-    # codeblock checks only when every bit is 0.
-    if INFO_COLUMNS * z <= CRC_BITS:
-        info_bits = [int(bit) for bit in rng.integers(0, 2, INFO_COLUMNS * z)]
-    else:
-        payload = [int(bit) for bit in rng.integers(0, 2, INFO_COLUMNS * z - CRC_BITS)]
-        remainder = crc24b(payload)
-        info_bits = payload + [(remainder >> (CRC_BITS - 1 - i)) & 1 for i in range(CRC_BITS)]
+    payload = [int(bit) for bit in rng.integers(0, 2, INFO_COLUMNS * z - CRC_BITS)]
+    remainder = crc24b(payload)
+    info_bits = payload + [(remainder >> (CRC_BITS - 1 - i)) & 1 for i in range(CRC_BITS)]
 
     # encode, modulate and add noise
     code = encode(z, info_bits).reshape(gen_schedule.COLUMNS, z)
@@ -301,7 +296,7 @@ def _pack(values, width):
 
 def descriptor(z, rows, cb_id, iter_limit, deadline):
     return (z & 0x7F) | (rows & 0x3F) << 7 | (iter_limit & 0xF) << 13 | (cb_id & 0x3F) << 17 \
-        | (deadline & 0xFFFF) << 32
+        | (deadline & 0xFFFFFF) << 24
 
 
 def ingress_words(z, rows, llrs, cb_id, iter_limit, deadline):
@@ -363,10 +358,10 @@ def core_lane_mask(z):
     return (1 << core_lanes(z)) - 1
 
 
-def core_header_desc(slot, z, rows, cap, id0, id1=0, half0=True, half1=False, early_term=True):
+def core_header_desc(slot, z, rows, cap, id0, id1=0, half0=True, half1=False, early_term=True, cap1=0):
     return (slot & 1) | 1 << 1 | (z & 0x7F) << 2 | (rows & 0x3F) << 9 | (cap & 0xF) << 15 \
         | (id0 & 0x3F) << 19 | (id1 & 0x3F) << 25 | int(bool(half0)) << 31 \
-        | int(bool(half1)) << 32 | int(bool(early_term)) << 33
+        | int(bool(half1)) << 32 | int(bool(early_term)) << 33 | (cap1 & 0xF) << 34
 
 
 def core_beat_desc(slot):
@@ -413,7 +408,7 @@ def core_readout_beats(z, bits):
     return beats
 
 
-def core_readout_status(z, cb_id, iterations, early, half=0):
+def core_readout_status(z, cb_id, iterations, early, half=0, slot=0):
     """cb_out_status of each read-out beat of one codeblock."""
     count = INFO_COLUMNS if is_small(z) else 2 * INFO_COLUMNS
     statuses = []
@@ -421,5 +416,5 @@ def core_readout_status(z, cb_id, iterations, early, half=0):
         beat_half = half if is_small(z) else k & 1
         statuses.append((cb_id & 0x3F) | (iterations & 0xF) << 6 | int(bool(early)) << 10
                         | int(k == 0) << 11 | int(k == count - 1) << 12 | beat_half << 13
-                        | (z & 0x7F) << 14)
+                        | (z & 0x7F) << 14 | (slot & 1) << 21)
     return statuses

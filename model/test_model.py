@@ -83,14 +83,16 @@ def test_base_graph_shape():
 
 
 def test_lifting_sizes_and_sets():
-    assert model.LIFTING_SIZES[:4] == [2, 3, 4, 5] and model.LIFTING_SIZES[-1] == 96
-    assert len(model.LIFTING_SIZES) == 35
+    assert model.LIFTING_SIZES[:4] == [3, 4, 5, 6] and model.LIFTING_SIZES[-1] == 96
+    assert len(model.LIFTING_SIZES) == 34
     expected = {2: 0, 3: 1, 5: 2, 7: 3, 9: 4, 11: 5, 13: 6, 15: 7, 48: 1, 52: 6, 56: 3, 60: 7,
                 64: 0, 72: 4, 80: 2, 88: 5, 96: 1}
     for z, set_index in expected.items():
         assert model.shift_set(z) == set_index
     with pytest.raises(ValueError):
         model.shift_set(17)
+    with pytest.raises(ValueError):
+        model.make_codeblock(2, 4, None, seed=1)
 
 
 def test_schedule_covers_every_circulant_once():
@@ -236,7 +238,7 @@ def test_noise_free_codewords_terminate_after_two_iterations():
 
 
 def test_zero_codeword_terminates_after_one_iteration():
-    for z, rows in ((2, 4), (48, 20), (96, 42)):
+    for z, rows in ((3, 4), (48, 20), (96, 42)):
         llrs = {col: [31] * z for col in range(2, 10 + rows)}
         assert model.decode(z, rows, llrs, 8, True) == ([0] * 10 * z, 1, True)
         assert model.decode(z, rows, llrs, 5, False) == ([0] * 10 * z, 5, False)
@@ -289,14 +291,14 @@ def lanes(word, count, width):
 def test_ingress_words():
     z, rows = 52, 5
     _, llrs = model.make_codeblock(z, rows, 1.0, 4)
-    words = model.ingress_words(z, rows, llrs, cb_id=9, iter_limit=7, deadline=0x1234)
+    words = model.ingress_words(z, rows, llrs, cb_id=9, iter_limit=7, deadline=0xABCDEF)
     per_column = 4
     assert len(words) == (rows + 8) * per_column
     assert [w["sop"] for w in words].count(1) == 1 and words[0]["sop"] == 1
     assert [w["eop"] for w in words].count(1) == 1 and words[-1]["eop"] == 1
     desc = words[0]["desc"]
     assert desc & 0x7F == z and (desc >> 7) & 0x3F == rows and (desc >> 13) & 0xF == 7
-    assert (desc >> 17) & 0x3F == 9 and desc >> 32 == 0x1234 and (desc >> 23) & 0x1FF == 0
+    assert (desc >> 17) & 0x3F == 9 and desc >> 24 == 0xABCDEF and (desc >> 23) & 1 == 0
     column = sum((lanes(w["llr"], 16, 6) for w in words[per_column:2 * per_column]), [])
     assert column[:z] == llrs[3] and column[z:] == [0] * (64 - z)
 
@@ -343,3 +345,16 @@ def test_core_load_and_readout_beats():
     assert len(out) == 20 and lanes(out[3], 48, 1) == bits[97:192:2]
     small = model.core_readout_beats(24, bits[:240])
     assert len(small) == 10 and small[2] == model._pack(bits[48:72], 1)
+
+
+def test_core_header_and_readout_status():
+    header = model.core_header_desc(1, 24, 42, 9, 5, id1=6, half1=True, early_term=True, cap1=3)
+    assert header & 3 == 3 and (header >> 2) & 0x7F == 24 and (header >> 9) & 0x3F == 42
+    assert (header >> 15) & 0xF == 9 and (header >> 19) & 0x3F == 5 and (header >> 25) & 0x3F == 6
+    assert (header >> 31) & 7 == 7 and (header >> 34) & 0xF == 3 and header >> 38 == 0
+    statuses = model.core_readout_status(96, 12, 6, True, slot=1)
+    assert len(statuses) == 20
+    assert statuses[0] == 12 | 6 << 6 | 1 << 10 | 1 << 11 | 96 << 14 | 1 << 21
+    assert statuses[19] == 12 | 6 << 6 | 1 << 10 | 1 << 12 | 1 << 13 | 96 << 14 | 1 << 21
+    small = model.core_readout_status(24, 7, 2, False, half=1)
+    assert len(small) == 10 and all((s >> 13) & 1 for s in small)
