@@ -1,0 +1,555 @@
+// Codeblock collector
+
+module ldpc_collector (
+  input            clk_core,
+  input            rst_n,
+  input            test_mode,
+
+  // core read-out
+  input  [3:0]     core_valid,
+  output [3:0]     core_ready,
+  input  [191:0]   core_bits,
+  input  [95:0]    core_status,
+
+  // decode done
+  output           done_valid,
+  output [5:0]     done_id,
+  output           done_ack,
+  input            done_expired,
+  input            done_retx,
+
+  // finished records
+  output           record_valid,
+  output [4:0]     record_buffer,
+  output [15:0]    record_status,
+  output [2:0]     record_last_beat,
+  input            record_pop,
+
+  // buffer reads
+  input            read_valid,
+  output           read_ready,
+  input  [4:0]     read_buffer,
+  input  [1:0]     read_word,
+  output [255:0]   read_data,
+
+  // events
+  output           event_ack,
+  output           event_nack
+);
+
+  integer step;
+
+  // Grant
+  reg        locked;
+  reg [1:0]  owner;
+  reg [3:0]  ready_q;
+  reg [4:0]  grant_buffer;
+  reg [5:0]  alloc_pointer;
+  reg [5:0]  free_pointer;
+  reg [5:0]  done_pointer;
+  reg [1:0]  pick;
+  reg        pick_found;
+  reg [1:0]  candidate;
+
+  wire [47:0] owner_bits = core_bits[48 * owner +: 48];
+  wire [20:0] owner_status = core_status[24 * owner +: 21];
+  wire        accept = |(ready_q & core_valid);
+  wire [5:0]  buffers_used = alloc_pointer - free_pointer;
+  wire        buffer_free = !buffers_used[5];
+
+  // Pick the next requesting core after the last owner
+  always @(*) begin
+    pick = owner;
+    pick_found = 1'b0;
+    candidate = owner;
+    for (step = 1; step <= 4; step = step + 1) begin
+      candidate = candidate + 2'd1;
+      if (!pick_found && core_valid[candidate]) begin
+        pick = candidate;
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  // Hold the grant from a first beat to a last beat
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      owner <= 2'd0;
+      ready_q <= 4'd0;
+      alloc_pointer <= 6'd0;
+    end else if (locked) begin
+      if (accept && owner_status[12]) begin
+        locked <= 1'b0;
+        ready_q <= 4'd0;
+      end
+    end else if (pick_found && buffer_free) begin
+      locked <= 1'b1;
+      owner <= pick;
+      ready_q <= 4'd1 << pick;
+      alloc_pointer <= alloc_pointer + 6'd1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!locked && pick_found && buffer_free)
+      grant_buffer <= alloc_pointer[4:0];
+  end
+
+  assign core_ready = ready_q & {4{rst_n}};
+
+  // Stage A: register the accepted beat
+  reg         a_valid;
+  reg [47:0]  a_bits;
+  reg [20:0]  a_status;
+  reg [1:0]   a_core;
+  reg [4:0]   a_buffer;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      a_valid <= 1'b0;
+    else
+      a_valid <= accept;
+  end
+
+  always @(posedge clk_core) begin
+    if (accept) begin
+      a_bits <= owner_bits;
+      a_status <= owner_status;
+      a_core <= owner;
+      a_buffer <= grant_buffer;
+    end
+  end
+
+  // Stage B: assemble a column in natural order
+  reg [47:0]  half0_bits;
+  reg [3:0]   column_count;
+  reg [9:0]   column_offset;
+  reg [6:0]   record_z;
+  reg [5:0]   record_id;
+  reg [3:0]   record_iterations;
+  reg         record_early;
+  reg [95:0]  interleaved;
+  reg [95:0]  z_mask;
+
+  wire        a_first = a_status[11];
+  wire        a_last = a_status[12];
+  wire        a_half = a_status[13];
+  wire [6:0]  a_z = a_first ? a_status[20:14] : record_z;
+  wire        a_large = a_z > 7'd48;
+  wire        a_emit = a_valid && (!a_large || a_half);
+  wire [3:0]  a_index = a_first ? 4'd0 : column_count;
+  wire [9:0]  a_offset = a_first ? 10'd0 : column_offset;
+  wire [9:0]  a_end = a_offset + {3'd0, a_z};
+  wire        a_cross = a_end[9:8] != a_offset[9:8];
+  wire [5:0]  a_id = a_first ? a_status[5:0] : record_id;
+  wire [3:0]  a_iterations = a_first ? a_status[9:6] : record_iterations;
+  wire        a_early = a_first ? a_status[10] : record_early;
+
+  always @(*) begin
+    for (step = 0; step < 48; step = step + 1) begin
+      interleaved[2 * step] = half0_bits[step];
+      interleaved[2 * step + 1] = a_bits[step];
+    end
+    for (step = 0; step < 96; step = step + 1)
+      z_mask[step] = step < {25'd0, a_z};
+  end
+
+  wire [95:0] a_column = (a_large ? interleaved : {48'd0, a_bits}) & z_mask;
+
+  // Keep the record's fields from its first beat
+  always @(posedge clk_core) begin
+    if (a_valid && a_first) begin
+      record_z <= a_status[20:14];
+      record_id <= a_status[5:0];
+      record_iterations <= a_status[9:6];
+      record_early <= a_status[10];
+    end
+    if (a_valid && a_large && !a_half)
+      half0_bits <= a_bits;
+    if (a_emit) begin
+      column_count <= a_index + 4'd1;
+      column_offset <= a_end;
+    end else if (a_valid && a_first) begin
+      column_count <= 4'd0;
+      column_offset <= 10'd0;
+    end
+  end
+
+  reg         b_valid;
+  reg [95:0]  b_column;
+  reg         b_first;
+  reg         b_last;
+  reg [9:0]   b_offset;
+  reg         b_cross;
+  reg         b_write_high;
+  reg [6:0]   b_z;
+  reg [5:0]   b_id;
+  reg [3:0]   b_iterations;
+  reg         b_early;
+  reg [1:0]   b_core;
+  reg [4:0]   b_buffer;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      b_valid <= 1'b0;
+    else
+      b_valid <= a_emit;
+  end
+
+  always @(posedge clk_core) begin
+    if (a_emit) begin
+      b_column <= a_column;
+      b_first <= a_index == 4'd0;
+      b_last <= a_last;
+      b_offset <= a_offset;
+      b_cross <= a_cross;
+      b_write_high <= a_last && a_cross && (a_end[7:0] != 8'd0);
+      b_z <= a_z;
+      b_id <= a_id;
+      b_iterations <= a_iterations;
+      b_early <= a_early;
+      b_core <= a_core;
+      b_buffer <= a_buffer;
+    end
+  end
+
+  // Stage C: column CRC, coarse shift and the record's step matrix
+  wire [23:0]  column_crc;
+  wire [575:0] rom_matrix;
+  wire [335:0] coarse_shift = {240'd0, b_column} << {b_offset[7:4], 4'd0};
+  reg  [575:0] step_matrix;
+
+  ldpc_crc_column u_crc_column (
+    .column (b_column),
+    .crc    (column_crc)
+  );
+
+  ldpc_crc_step_rom u_crc_step_rom (
+    .lifting_size (b_z),
+    .matrix       (rom_matrix)
+  );
+
+  wire matrix_load = b_valid && b_first;
+  wire matrix_clock;
+
+  ldpc_clock_gate u_matrix_gate (
+    .clk       (clk_core),
+    .enable    (matrix_load),
+    .test_mode (test_mode),
+    .gated_clk (matrix_clock)
+  );
+
+  always @(posedge matrix_clock) begin
+    step_matrix <= rom_matrix;
+  end
+
+  reg         c_valid;
+  reg [23:0]  c_crc;
+  reg [335:0] c_coarse;
+  reg [3:0]   c_fine;
+  reg         c_first;
+  reg         c_last;
+  reg [1:0]   c_word;
+  reg         c_cross;
+  reg         c_write_high;
+  reg [6:0]   c_z;
+  reg [5:0]   c_id;
+  reg [3:0]   c_iterations;
+  reg         c_early;
+  reg [1:0]   c_core;
+  reg [4:0]   c_buffer;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      c_valid <= 1'b0;
+    else
+      c_valid <= b_valid;
+  end
+
+  wire c_clock;
+
+  ldpc_clock_gate u_c_gate (
+    .clk       (clk_core),
+    .enable    (b_valid),
+    .test_mode (test_mode),
+    .gated_clk (c_clock)
+  );
+
+  always @(posedge c_clock) begin
+    c_crc <= column_crc;
+    c_coarse <= coarse_shift;
+    c_fine <= b_offset[3:0];
+    c_first <= b_first;
+    c_last <= b_last;
+    c_word <= b_offset[9:8];
+    c_cross <= b_cross;
+    c_write_high <= b_write_high;
+    c_z <= b_z;
+    c_id <= b_id;
+    c_iterations <= b_iterations;
+    c_early <= b_early;
+    c_core <= b_core;
+    c_buffer <= b_buffer;
+  end
+
+  // Stage D: fine shift and CRC state update
+  reg [23:0]  crc_state;
+  reg [23:0]  crc_step;
+
+  always @(*) begin
+    for (step = 0; step < 24; step = step + 1)
+      crc_step[step] = ^(step_matrix[24 * step +: 24] & crc_state);
+  end
+
+  always @(posedge clk_core) begin
+    if (c_valid)
+      crc_state <= c_first ? c_crc : crc_step ^ c_crc;
+  end
+
+  wire [351:0] fine_shift = {16'd0, c_coarse} << c_fine;
+
+  reg         d_valid;
+  reg [351:0] d_shifted;
+  reg         d_first;
+  reg         d_last;
+  reg [1:0]   d_word;
+  reg         d_cross;
+  reg         d_write_high;
+  reg [6:0]   d_z;
+  reg [5:0]   d_id;
+  reg [3:0]   d_iterations;
+  reg         d_early;
+  reg [1:0]   d_core;
+  reg [4:0]   d_buffer;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      d_valid <= 1'b0;
+    else
+      d_valid <= c_valid;
+  end
+
+  wire d_clock;
+
+  ldpc_clock_gate u_d_gate (
+    .clk       (clk_core),
+    .enable    (c_valid),
+    .test_mode (test_mode),
+    .gated_clk (d_clock)
+  );
+
+  always @(posedge d_clock) begin
+    d_shifted <= fine_shift;
+    d_first <= c_first;
+    d_last <= c_last;
+    d_word <= c_word;
+    d_cross <= c_cross;
+    d_write_high <= c_write_high;
+    d_z <= c_z;
+    d_id <= c_id;
+    d_iterations <= c_iterations;
+    d_early <= c_early;
+    d_core <= c_core;
+    d_buffer <= c_buffer;
+  end
+
+  // Stage E: merge into the word window and issue writes
+  reg  [351:0] window;
+  wire [351:0] merged = (d_first ? 352'd0 : window) | d_shifted;
+  wire         window_clock;
+
+  ldpc_clock_gate u_window_gate (
+    .clk       (clk_core),
+    .enable    (d_valid),
+    .test_mode (test_mode),
+    .gated_clk (window_clock)
+  );
+
+  always @(posedge window_clock) begin
+    window <= d_cross ? {256'd0, merged[351:256]} : merged;
+  end
+
+  wire       write_low = d_valid && (d_cross || d_last);
+  wire       write_high = d_valid && d_write_high;
+  wire [1:0] next_word = d_word + 2'd1;
+  wire [9:0] ten_z = {d_z, 3'd0} + {2'd0, d_z, 1'd0};
+  wire [2:0] last_beat = 3'((ten_z - 10'd1) >> 7);
+
+  reg [1:0]   write_enable;
+  wire [5:0]  write_address [0:1];
+  wire [255:0] write_data [0:1];
+  wire [1:0]  write_load;
+
+  genvar bank;
+
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_write
+      wire low_here = write_low && (d_word[0] == bank[0]);
+      wire high_here = write_high && (next_word[0] == bank[0]);
+      wire data_clock;
+      reg [5:0] address;
+      reg [255:0] data;
+
+      assign write_load[bank] = low_here || high_here;
+      assign write_address[bank] = address;
+      assign write_data[bank] = data;
+
+      ldpc_clock_gate u_data_gate (
+        .clk       (clk_core),
+        .enable    (write_load[bank]),
+        .test_mode (test_mode),
+        .gated_clk (data_clock)
+      );
+
+      always @(posedge clk_core) begin
+        if (!rst_n)
+          write_enable[bank] <= 1'b0;
+        else
+          write_enable[bank] <= write_load[bank];
+      end
+
+      always @(posedge data_clock) begin
+        address <= {d_buffer, low_here ? d_word[1] : next_word[1]};
+        data <= low_here ? merged[255:0] : {160'd0, merged[351:256]};
+      end
+    end
+  endgenerate
+
+  reg         f_done;
+  reg         f_ack;
+  reg [5:0]   f_id;
+  reg [3:0]   f_iterations;
+  reg         f_early;
+  reg [1:0]   f_core;
+  reg [4:0]   f_buffer;
+  reg [2:0]   f_last_beat;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      f_done <= 1'b0;
+    else
+      f_done <= d_valid && d_last;
+  end
+
+  always @(posedge clk_core) begin
+    if (d_valid && d_last) begin
+      f_ack <= crc_state == 24'd0;
+      f_id <= d_id;
+      f_iterations <= d_iterations;
+      f_early <= d_early;
+      f_core <= d_core;
+      f_buffer <= d_buffer;
+      f_last_beat <= last_beat;
+    end
+  end
+
+  // Stage F: report the codeblock and queue its record
+  reg [15:0] status_table [0:31];
+  reg [2:0]  last_beat_table [0:31];
+
+  assign done_valid = f_done;
+  assign done_id = f_id;
+  assign done_ack = f_ack;
+  assign event_ack = f_done && f_ack;
+  assign event_nack = f_done && !f_ack;
+
+  always @(posedge clk_core) begin
+    if (f_done) begin
+      status_table[done_pointer[4:0]] <= {done_retx, f_core, f_iterations, f_early, done_expired, f_ack, f_id};
+      last_beat_table[done_pointer[4:0]] <= f_last_beat;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      done_pointer <= 6'd0;
+      free_pointer <= 6'd0;
+    end else begin
+      if (f_done)
+        done_pointer <= done_pointer + 6'd1;
+      if (record_pop)
+        free_pointer <= free_pointer + 6'd1;
+    end
+  end
+
+  assign record_valid = done_pointer != free_pointer;
+  assign record_buffer = free_pointer[4:0];
+  assign record_status = status_table[free_pointer[4:0]];
+  assign record_last_beat = last_beat_table[free_pointer[4:0]];
+
+  // Buffer memory
+  // Word w of buffer b sits in bank w[0] at address {b, w[1]}, so the two
+  // words of a final column that straddles a boundary are written together.
+  wire         read_bank = read_word[0];
+  wire         read_fire = read_valid && read_ready;
+  wire [255:0] bank_data [0:1];
+  reg          read_pending;
+  reg          read_pending_bank;
+  reg  [255:0] read_data_q;
+
+  assign read_ready = rst_n && !write_enable[read_bank];
+
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+      wire read_here = read_fire && (read_bank == bank[0]);
+
+      ldpc_sram_64x256 u_sram (
+        .clk   (clk_core),
+        .ce    (write_enable[bank] || read_here),
+        .we    (write_enable[bank]),
+        .addr  (write_enable[bank] ? write_address[bank] : {read_buffer, read_word[1]}),
+        .wdata (write_data[bank]),
+        .rdata (bank_data[bank])
+      );
+    end
+  endgenerate
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= read_fire;
+  end
+
+  always @(posedge clk_core) begin
+    if (read_fire)
+      read_pending_bank <= read_bank;
+  end
+
+  wire read_clock;
+
+  ldpc_clock_gate u_read_gate (
+    .clk       (clk_core),
+    .enable    (read_pending),
+    .test_mode (test_mode),
+    .gated_clk (read_clock)
+  );
+
+  always @(posedge read_clock) begin
+    read_data_q <= bank_data[read_pending_bank];
+  end
+
+  assign read_data = read_data_q;
+
+  // Check buffer use and bank access
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      if (!locked && pick_found && buffer_free)
+        assert (buffers_used < 6'd32) else $error("collector: buffer %0d allocated twice", alloc_pointer[4:0]);
+      if (record_pop)
+        assert (record_valid) else $error("collector: record popped from an empty queue");
+      if (f_done)
+        assert (f_buffer == done_pointer[4:0]) else $error("collector: record of buffer %0d done out of order", f_buffer);
+      if (write_enable[0] || write_enable[1])
+        assert (!read_fire || !write_enable[read_bank]) else $error("collector: bank %0d read and written in one cycle", read_bank);
+      if (write_low)
+        assert ((d_buffer - free_pointer[4:0]) < buffers_used[4:0] || buffers_used[5]) else $error("collector: write to free buffer %0d", d_buffer);
+      if (a_valid && !a_first)
+        assert (column_count != 4'd10) else $error("collector: more than ten columns in a record");
+      if (a_emit && a_last)
+        assert (a_index == 4'd9) else $error("collector: record ended after %0d columns", a_index + 4'd1);
+    end
+  end
+
+endmodule
