@@ -1,0 +1,17 @@
+// Clock gate
+
+module ldpc_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_mode,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable),
+    .SE   (test_mode),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
