@@ -1,0 +1,76 @@
+// V2C buffer
+
+module ldpc_v2c_buffer #(
+  parameter DEPTH = 22,
+  parameter WIDTH = 445
+) (
+  input              clk,
+  input              rst_n,
+  input              test_mode,
+  input              push,
+  input  [WIDTH-1:0] push_data,
+  input              pop,
+  output [WIDTH-1:0] pop_data,
+  output [7:0]       next_tag
+);
+
+  reg [4:0] write_pointer;
+  reg [4:0] read_pointer;
+  reg [4:0] count;
+
+  wire [DEPTH*WIDTH-1:0] entries;
+
+  // pointers and fill level
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
+      count         <= 5'd0;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+      if (pop)
+        read_pointer <= (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+      count <= count + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  // one gated clock per entry
+  genvar slot;
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+      wire entry_clk;
+
+      ldpc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_pointer == slot),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      reg [WIDTH-1:0] entry;
+
+      always @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+
+      assign entries[slot*WIDTH +: WIDTH] = entry;
+    end
+  endgenerate
+
+  assign pop_data = entries[read_pointer*WIDTH +: WIDTH];
+
+  // tag of the entry that the next pop takes
+  wire [4:0] next_pointer = !pop ? read_pointer : (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+
+  assign next_tag = entries[next_pointer*WIDTH + WIDTH - 8 +: 8];
+
+  // check the fill level
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == DEPTH));
+      assert (!(pop && count == 5'd0));
+    end
+  end
+
+endmodule
