@@ -241,7 +241,28 @@ def test_zero_codeword_terminates_after_one_iteration():
     for z, rows in ((3, 4), (48, 20), (96, 42)):
         llrs = {col: [31] * z for col in range(2, 10 + rows)}
         assert model.decode(z, rows, llrs, 8, True) == ([0] * 10 * z, 1, True)
+        assert model.decode(z, rows, llrs, 1, True) == ([0] * 10 * z, 1, True)
         assert model.decode(z, rows, llrs, 5, False) == ([0] * 10 * z, 5, False)
+
+
+def test_parity_fault_alone_blocks_early_termination():
+    # A saturated wrong LLR on a degree-1 column outweighs its one C2V (at most
+    # 29), so that check stays unsatisfied while no hard decision changes.
+    z, rows = 16, 8
+    llrs = {col: [31] * z for col in range(2, 10 + rows)}
+    llrs[15][3] = -32
+    result = model.decode(z, rows, llrs, 6, True)
+    assert result == ([0] * 10 * z, 6, False)
+    assert tuple(result) == scalar_decode(z, rows, llrs, 6, True)
+
+
+def test_change_alone_blocks_early_termination():
+    # This codeblock has an iteration (the sixth) that flips a hard decision
+    # while every check it reads is satisfied.
+    _, llrs = model.make_codeblock(12, 4, 2.0, 7)
+    result = model.decode(12, 4, llrs, 15, True)
+    assert tuple(result) == scalar_decode(12, 4, llrs, 15, True)
+    assert result.iterations == 9 and result.early
 
 
 @pytest.mark.parametrize("z,rows,snr,corrupt", [(5, 4, 3.0, 0), (8, 42, -3.0, 0), (13, 9, 0.0, 2),
