@@ -76,7 +76,11 @@ iteration the decoder records two flags for each codeblock:
   the one read.
 
 After each iteration the codeblock stops when both flags are clear and early
-termination is enabled, or when the iteration count equals its cap. The
+termination is enabled, or when the iteration count equals its cap. A stop
+for clear flags counts as early termination also in the iteration that
+reaches the cap. Note that in the first iteration the punctured columns read
+0, so a codeblock whose columns 0 and 1 are not all zero stops no earlier than
+after its second iteration. The
 decoded bits are the hard decisions of columns 0 to 9 in natural order. With
 no change during the iteration, every check was satisfied by one hard-decision
 vector, so a stop is taken only on a zero syndrome.

@@ -23,7 +23,10 @@ Rate dematcher
 The rate dematcher abuts the ingress edge and must send each codeblock
 column by column, with each column starting a new 96-bit word (the last word
 of a column is padded). It sends columns 2 to 9 + R only, since the
-decoder's first two columns are punctured. The ingress budget is 40% of the
+decoder's first two columns are punctured. Limit the channel LLRs to
+about 7.0 (28 in the 6-bit format). A check-to-variable message reaches at
+most 7.25 (29), so a saturated LLR of the wrong sign on a column of degree 1
+can never be corrected, and its codeblock then never stops early. The ingress budget is 40% of the
 core clock period on both sides of the boundary.
 
 CRC24B on every codeblock

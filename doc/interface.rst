@@ -103,7 +103,8 @@ Each decoded codeblock gives one record of ``ceil(10Z/128)`` beats. Bit i of
 beat k is decoded bit ``128k + i`` of the codeblock, where the decoded bits
 are columns 0 to 9 of the codeblock, variable 0 first. Bits at or above 10Z in
 the last beat are 0. A codeblock whose deadline passes while it is deferred
-gives a record of one beat with data 0 instead.
+gives a record of one beat with data 0 instead, whose status holds only the
+id and the expired bit (its other bits are 0).
 
 =========== ======================================================================
 bits        egr_status field
