@@ -99,11 +99,23 @@ module ldpc_collector (
   assign core_ready = ready_q & {4{rst_n}};
 
   // Stage A: register the accepted beat
+  // The record's fields are kept from its first beat, so later stages see
+  // them straight from registers.
   reg         a_valid;
   reg [47:0]  a_bits;
-  reg [20:0]  a_status;
+  reg         a_first;
+  reg         a_last;
+  reg         a_half;
+  reg [6:0]   a_z;
+  reg         a_large;
+  reg [5:0]   a_id;
+  reg [3:0]   a_iterations;
+  reg         a_early;
   reg [1:0]   a_core;
   reg [4:0]   a_buffer;
+
+  wire        owner_first = owner_status[11];
+  wire [6:0]  owner_z = owner_status[20:14];
 
   always @(posedge clk_core) begin
     if (!rst_n)
@@ -115,9 +127,18 @@ module ldpc_collector (
   always @(posedge clk_core) begin
     if (accept) begin
       a_bits <= owner_bits;
-      a_status <= owner_status;
+      a_first <= owner_first;
+      a_last <= owner_status[12];
+      a_half <= owner_status[13];
       a_core <= owner;
       a_buffer <= grant_buffer;
+    end
+    if (accept && owner_first) begin
+      a_z <= owner_z;
+      a_large <= owner_z > 7'd48;
+      a_id <= owner_status[5:0];
+      a_iterations <= owner_status[9:6];
+      a_early <= owner_status[10];
     end
   end
 
@@ -125,26 +146,14 @@ module ldpc_collector (
   reg [47:0]  half0_bits;
   reg [3:0]   column_count;
   reg [9:0]   column_offset;
-  reg [6:0]   record_z;
-  reg [5:0]   record_id;
-  reg [3:0]   record_iterations;
-  reg         record_early;
   reg [95:0]  interleaved;
   reg [95:0]  z_mask;
 
-  wire        a_first = a_status[11];
-  wire        a_last = a_status[12];
-  wire        a_half = a_status[13];
-  wire [6:0]  a_z = a_first ? a_status[20:14] : record_z;
-  wire        a_large = a_z > 7'd48;
   wire        a_emit = a_valid && (!a_large || a_half);
   wire [3:0]  a_index = a_first ? 4'd0 : column_count;
   wire [9:0]  a_offset = a_first ? 10'd0 : column_offset;
   wire [9:0]  a_end = a_offset + {3'd0, a_z};
   wire        a_cross = a_end[9:8] != a_offset[9:8];
-  wire [5:0]  a_id = a_first ? a_status[5:0] : record_id;
-  wire [3:0]  a_iterations = a_first ? a_status[9:6] : record_iterations;
-  wire        a_early = a_first ? a_status[10] : record_early;
 
   always @(*) begin
     for (step = 0; step < 48; step = step + 1) begin
@@ -157,14 +166,8 @@ module ldpc_collector (
 
   wire [95:0] a_column = (a_large ? interleaved : {48'd0, a_bits}) & z_mask;
 
-  // Keep the record's fields from its first beat
+  // Keep half 0 and the column position
   always @(posedge clk_core) begin
-    if (a_valid && a_first) begin
-      record_z <= a_status[20:14];
-      record_id <= a_status[5:0];
-      record_iterations <= a_status[9:6];
-      record_early <= a_status[10];
-    end
     if (a_valid && a_large && !a_half)
       half0_bits <= a_bits;
     if (a_emit) begin
@@ -217,7 +220,7 @@ module ldpc_collector (
   // Stage C: column CRC, coarse shift and the record's step matrix
   wire [23:0]  column_crc;
   wire [575:0] rom_matrix;
-  wire [335:0] coarse_shift = {240'd0, b_column} << {b_offset[7:4], 4'd0};
+  wire [347:0] coarse_shift = {252'd0, b_column} << {b_offset[7:2], 2'd0};
   reg  [575:0] step_matrix;
 
   ldpc_crc_column u_crc_column (
@@ -246,8 +249,8 @@ module ldpc_collector (
 
   reg         c_valid;
   reg [23:0]  c_crc;
-  reg [335:0] c_coarse;
-  reg [3:0]   c_fine;
+  reg [347:0] c_coarse;
+  reg [1:0]   c_fine;
   reg         c_first;
   reg         c_last;
   reg [1:0]   c_word;
@@ -279,7 +282,7 @@ module ldpc_collector (
   always @(posedge c_clock) begin
     c_crc <= column_crc;
     c_coarse <= coarse_shift;
-    c_fine <= b_offset[3:0];
+    c_fine <= b_offset[1:0];
     c_first <= b_first;
     c_last <= b_last;
     c_word <= b_offset[9:8];
@@ -307,7 +310,7 @@ module ldpc_collector (
       crc_state <= c_first ? c_crc : crc_step ^ c_crc;
   end
 
-  wire [351:0] fine_shift = {16'd0, c_coarse} << c_fine;
+  wire [351:0] fine_shift = {4'd0, c_coarse} << c_fine;
 
   reg         d_valid;
   reg [351:0] d_shifted;
