@@ -1,0 +1,31 @@
+# ldpc_core sign-off configuration
+include = "signoff/ldpc_core.limits.toml"
+design = "designs/ldpc_core.json"
+
+[files]
+synth = "build/ldpc_core/1_synth.v"
+def = "build/ldpc_core/6_final.def"
+gds = "build/ldpc_core/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_core.sdc"]
+
+# Scan flops are swapped in and stitched in the layout, so the RTL has no chain.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,47 @@
+# ldpc_top sign-off configuration
+include = "signoff/ldpc_top.limits.toml"
+design = "designs/ldpc_top.json"
+related_clocks = [["clk_core", "clk_ctrl"]]
+
+[files]
+synth = "build/ldpc_top/1_synth.v"
+def = "build/ldpc_top/6_final.def"
+gds = "build/ldpc_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "ldpc_core"
+lef = "build/ldpc_core/abstract/ldpc_core.lef"
+gds = "build/ldpc_core/6_final.gds"
+lib = { slow = "build/ldpc_core/abstract/ldpc_core_SS.lib", typical = "build/ldpc_core/abstract/ldpc_core_TT.lib", fast = "build/ldpc_core/abstract/ldpc_core_FF.lib" }
+report = "build/signoff/ldpc_core/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_top.sdc"]
+
+# Scan flops are swapped in and stitched in the layout, so the RTL has no chain.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
