@@ -1,0 +1,151 @@
+# Layout flow
+
+FLOW_ROOT := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export CORE_PERIOD ?= 980
+export SIGNOFF_MODE ?= func
+export LEAVE_SCAN_FREE ?= 1
+BUILD ?= build
+
+# Sources of each level
+CORE_RTL = $(sort $(wildcard rtl/core/*.v rtl/core/*.sv rtl/common/*.v rtl/common/*.sv))
+TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/top/*.sv rtl/common/*.v rtl/common/*.sv))
+CORE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                 $(BUILD)/ldpc_core/abstract/ldpc_core_SS.lib
+FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+
+# Hash a stage's inputs into its stamp, and touch the stamp only when they
+# change, so a stage is redone on content rather than dates.
+define stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2; echo "$3"; } > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "flow: inputs of $(notdir $(basename $1)) changed"; fi
+endef
+
+FORCE:
+.SECONDARY:
+
+.PHONY: FORCE synth-core floorplan-core place-core synth-top floorplan-top place-top \
+        abstract-core picture-core picture-top check-floorplan-core check-floorplan-top \
+        check-floorplan-cases ci-flow ci-equiv equiv-top
+
+# Synthesize a level
+$(BUILD)/%/1_synth.stamp: FORCE
+	$(call stamp,$@,$(RTL_$*) $(SDC_$*) $(SYNTH_SCRIPT) $(MACRO_LIBS_$*),$(CORE_PERIOD))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	@echo "flow: synthesizing $*"
+	RTL_FILES="$(RTL_$*)" SDC_FILE=$(SDC_$*) MACRO_LIBS="$(MACRO_LIBS_$*)" \
+	  $(SYNTH_RUN) $* $(BUILD)/$* > $(BUILD)/$*/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/1_synth.log; exit 1; }
+	@grep -h -E "cells|area|slack" $(BUILD)/$*/synth_results.txt | head -8
+
+# Floor-plan a level
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$@,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/$*/floorplan.tcl $(FLOORPLAN_INPUTS_$*),$(CORE_PERIOD))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
+	@echo "flow: floor-planning $*"
+	LEVEL=$* SDC_FILE=$(SDC_$*) STAGE_INPUT=$(BUILD)/$*/1_synth.v STAGE_OUTPUT=$(BUILD)/$*/2_floorplan \
+	  $(PNR) $(PNR_LOG) $(BUILD)/$*/2_floorplan.log flow/$*/floorplan.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*/2_floorplan.log; exit 1; }
+
+# Place a level
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/$*/place.tcl,$(CORE_PERIOD))
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
+	@echo "flow: placing $*"
+	LEVEL=$* SDC_FILE=$(SDC_$*) STAGE_INPUT=$(BUILD)/$*/2_floorplan.odb STAGE_OUTPUT=$(BUILD)/$*/3_place \
+	  $(PNR) $(PNR_LOG) $(BUILD)/$*/3_place.log flow/$*/place.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$*/3_place.log; exit 1; }
+	@grep -h "^place:" $(BUILD)/$*/3_place.log
+
+# Level settings
+RTL_ldpc_core = $(CORE_RTL)
+RTL_ldpc_top = $(TOP_RTL)
+SDC_ldpc_core = constraints/ldpc_core.sdc
+SDC_ldpc_top = constraints/ldpc_top.sdc
+MACRO_LIBS_ldpc_core = $(CORE_MACRO_LIBS)
+MACRO_LIBS_ldpc_top = $(TOP_MACRO_LIBS)
+MACRO_LEFS_ldpc_core = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LEFS_ldpc_top = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                      $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+FLOORPLAN_INPUTS_ldpc_top = $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+
+$(BUILD)/ldpc_top/1_synth.stamp: $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+
+synth-core: $(BUILD)/ldpc_core/1_synth.v
+floorplan-core: $(BUILD)/ldpc_core/2_floorplan.odb
+place-core: $(BUILD)/ldpc_core/3_place.odb
+synth-top: $(BUILD)/ldpc_top/1_synth.v
+floorplan-top: $(BUILD)/ldpc_top/2_floorplan.odb
+place-top: $(BUILD)/ldpc_top/3_place.odb
+
+# Write the core's abstract, one session for each corner
+$(BUILD)/ldpc_core/abstract.stamp: $(BUILD)/ldpc_core/3_place.odb FORCE
+	$(call stamp,$@,$< $(SDC_ldpc_core) $(FLOW_COMMON) flow/ldpc_core/setup.tcl flow/ldpc_core/abstract.tcl,$(CORE_PERIOD))
+
+$(BUILD)/ldpc_core/abstract/ldpc_core.lef: $(BUILD)/ldpc_core/abstract.stamp
+	@mkdir -p $(dir $@)
+	@for corner in SS TT FF; do \
+	  echo "flow: writing the core's $$corner view"; \
+	  LEVEL=ldpc_core SDC_FILE=$(SDC_ldpc_core) STAGE_INPUT=$(BUILD)/ldpc_core/3_place.odb \
+	    STAGE_OUTPUT=$(BUILD)/ldpc_core/abstract/ldpc_core VIEW_CORNER=$$corner MODEL_VIEW=1 \
+	    $(PNR) $(PNR_LOG) $(BUILD)/ldpc_core/abstract/$$corner.log flow/ldpc_core/abstract.tcl > /dev/null \
+	    || { tail -30 $(BUILD)/ldpc_core/abstract/$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/ldpc_core/abstract/ldpc_core_SS.lib: $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+
+abstract-core: $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+
+# Draw a level
+picture-%: $(BUILD)/%/3_place.odb
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$*)" DEF_FILE=$(BUILD)/$*/3_place.def IMAGE_FILE=$(BUILD)/$*/3_place.png \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	@echo "flow: wrote $(BUILD)/$*/3_place.png"
+
+picture-core: picture-ldpc_core
+picture-top: picture-ldpc_top
+
+# Check a floorplan
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	LEVEL=$* DEF_FILE=$(BUILD)/$*/3_place.def MACRO_LEFS="$(MACRO_LEFS_$*)" $(PNR) scripts/check_floorplan.tcl
+
+check-floorplan-core: check-floorplan-ldpc_core
+check-floorplan-top: check-floorplan-ldpc_top
+
+# Show that a wrong floorplan is caught
+# Each case names the rules it is checked by and whether it must pass. A
+# failing case must fail on its own rule, not on a crash or another rule.
+check-floorplan-cases:
+	@for case in tests/cases/floorplan_core_*.def; do \
+	  rules=$$(sed -n 's/^# rule: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "flow: checking $$case by $$rules, which must $$expect"; \
+	  LEVEL=ldpc_core DEF_FILE=$$case CHECK_RULES="$$rules" MACRO_LEFS="$(MACRO_LEFS_ldpc_core)" \
+	    $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_case.log 2>&1; status=$$?; \
+	  grep "^check: " $(BUILD)/check_case.log; \
+	  if [ $$expect = pass ] && [ $$status -ne 0 ]; then echo "flow: $$case should pass"; exit 1; fi; \
+	  if [ $$expect = fail ] && ! grep -q "^check: FAIL $$rules" $(BUILD)/check_case.log; then \
+	    echo "flow: $$case was not caught by $$rules"; exit 1; fi; \
+	  if [ $$expect = fail ] && [ $$status -eq 0 ]; then echo "flow: $$case passed"; exit 1; fi; \
+	done
+	@echo "flow: every wrong floorplan was caught and the right one passed"
+
+# Run the CI piece: place the core, check its rules and floorplan, and leave
+# the DEF for the early sign-off run
+ci-flow: $(BUILD)/ldpc_core/3_place.odb check-floorplan-ldpc_core check-floorplan-cases
+	@echo "flow: the early sign-off reads $(BUILD)/ldpc_core/3_place.def"
+
+# Prove the synthesized core equal to its RTL
+ci-equiv: $(BUILD)/ldpc_core/1_synth.v
+	$(call prove_netlist,ldpc_core,$(BUILD)/ldpc_core,$(CORE_RTL),$(CORE_MACRO_LIBS),clk_core)
+
+equiv-top: $(BUILD)/ldpc_top/1_synth.v
+	$(call prove_netlist,ldpc_top,$(BUILD)/ldpc_top,$(TOP_RTL),$(TOP_MACRO_LIBS),clk_core clk_ctrl)
