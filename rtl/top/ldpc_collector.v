@@ -124,16 +124,23 @@ module ldpc_collector (
       a_valid <= accept;
   end
 
-  always @(posedge clk_core) begin
-    if (accept) begin
-      a_bits <= owner_bits;
-      a_first <= owner_first;
-      a_last <= owner_status[12];
-      a_half <= owner_status[13];
-      a_core <= owner;
-      a_buffer <= grant_buffer;
-    end
-    if (accept && owner_first) begin
+  wire a_clock;
+
+  ldpc_clock_gate u_a_gate (
+    .clk       (clk_core),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (a_clock)
+  );
+
+  always @(posedge a_clock) begin
+    a_bits <= owner_bits;
+    a_first <= owner_first;
+    a_last <= owner_status[12];
+    a_half <= owner_status[13];
+    a_core <= owner;
+    a_buffer <= grant_buffer;
+    if (owner_first) begin
       a_z <= owner_z;
       a_large <= owner_z > 7'd48;
       a_id <= owner_status[5:0];
@@ -152,8 +159,9 @@ module ldpc_collector (
   wire        a_emit = a_valid && (!a_large || a_half);
   wire [3:0]  a_index = a_first ? 4'd0 : column_count;
   wire [9:0]  a_offset = a_first ? 10'd0 : column_offset;
-  wire [9:0]  a_end = a_offset + {3'd0, a_z};
-  wire        a_cross = a_end[9:8] != a_offset[9:8];
+  wire [9:0]  running_end = column_offset + {3'd0, a_z};
+  wire [9:0]  a_end = a_first ? {3'd0, a_z} : running_end;
+  wire        a_cross = !a_first && (running_end[9:8] != column_offset[9:8]);
 
   always @(*) begin
     for (step = 0; step < 48; step = step + 1) begin
@@ -200,21 +208,28 @@ module ldpc_collector (
       b_valid <= a_emit;
   end
 
-  always @(posedge clk_core) begin
-    if (a_emit) begin
-      b_column <= a_column;
-      b_first <= a_index == 4'd0;
-      b_last <= a_last;
-      b_offset <= a_offset;
-      b_cross <= a_cross;
-      b_write_high <= a_last && a_cross && (a_end[7:0] != 8'd0);
-      b_z <= a_z;
-      b_id <= a_id;
-      b_iterations <= a_iterations;
-      b_early <= a_early;
-      b_core <= a_core;
-      b_buffer <= a_buffer;
-    end
+  wire b_clock;
+
+  ldpc_clock_gate u_b_gate (
+    .clk       (clk_core),
+    .enable    (a_emit),
+    .test_mode (test_mode),
+    .gated_clk (b_clock)
+  );
+
+  always @(posedge b_clock) begin
+    b_column <= a_column;
+    b_first <= a_index == 4'd0;
+    b_last <= a_last;
+    b_offset <= a_offset;
+    b_cross <= a_cross;
+    b_write_high <= a_last && a_cross && (a_end[7:0] != 8'd0);
+    b_z <= a_z;
+    b_id <= a_id;
+    b_iterations <= a_iterations;
+    b_early <= a_early;
+    b_core <= a_core;
+    b_buffer <= a_buffer;
   end
 
   // Stage C: column CRC, coarse shift and the record's step matrix
