@@ -98,7 +98,7 @@ module ldpc_collector (
 
   assign core_ready = ready_q & {4{rst_n}};
 
-  // Stage A: register the accepted beat
+  // Register the accepted beat (stage A)
   // The record's fields are kept from its first beat, so later stages see
   // them straight from registers.
   reg         a_valid;
@@ -149,7 +149,7 @@ module ldpc_collector (
     end
   end
 
-  // Stage B: assemble a column in natural order
+  // Assemble a column in natural order (stage B)
   reg [47:0]  half0_bits;
   reg [3:0]   column_count;
   reg [9:0]   column_offset;
@@ -232,7 +232,7 @@ module ldpc_collector (
     b_buffer <= a_buffer;
   end
 
-  // Stage C: column CRC, coarse shift and the record's step matrix
+  // Take the column CRC, the coarse shift and the step matrix (stage C)
   wire [23:0]  column_crc;
   wire [575:0] rom_matrix;
   wire [347:0] coarse_shift = {252'd0, b_column} << {b_offset[7:2], 2'd0};
@@ -311,7 +311,7 @@ module ldpc_collector (
     c_buffer <= b_buffer;
   end
 
-  // Stage D: fine shift and CRC state update
+  // Finish the shift and update the CRC state (stage D)
   reg [23:0]  crc_state;
   reg [23:0]  crc_step;
 
@@ -372,7 +372,7 @@ module ldpc_collector (
     d_buffer <= c_buffer;
   end
 
-  // Stage E: merge into the word window and issue writes
+  // Merge into the word window and issue writes (stage E)
   reg  [351:0] window;
   wire [351:0] merged = (d_first ? 352'd0 : window) | d_shifted;
   wire         window_clock;
@@ -462,7 +462,7 @@ module ldpc_collector (
     end
   end
 
-  // Stage F: report the codeblock and queue its record
+  // Report the codeblock and queue its record (stage F)
   reg [15:0] status_table [0:31];
   reg [2:0]  last_beat_table [0:31];
 

@@ -19,7 +19,7 @@ module ldpc_counters (
   output [31:0] cnt_dropped,
   output [31:0] cnt_retx,
 
-  // interrupt causes: 0 NACK, 1 EXPIRED, 2 DROPPED
+  // interrupt causes (bit 0 NACK, bit 1 EXPIRED, bit 2 DROPPED)
   output [2:0]  irq_events
 );
 
