@@ -657,7 +657,7 @@ module ldpc_core (
   endgenerate
 
   wire [446:0] buffer_out;
-  wire [7:0]   next_tag;
+  wire [8:0]   next_tag;
   reg  [5:0]   pop_count;
   reg  [4:0]   wb_beat;
   wire         pop = (pop_count != 6'd0);
@@ -667,7 +667,7 @@ module ldpc_core (
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .push      (s6_valid),
-    .push_data ({s6_slot, s6_half, s6_column, s6_shift, s6_group, s6_hard, s6_v2c}),
+    .push_data ({s6_slot, s6_half, s6_group, s6_column, s6_shift, s6_hard, s6_v2c}),
     .pop       (pop),
     .pop_data  (buffer_out),
     .next_tag  (next_tag)
@@ -751,11 +751,16 @@ module ldpc_core (
 
   wire [383:0] pop_v2c = buffer_out[383:0];
   wire [47:0]  pop_hard = buffer_out[431:384];
-  wire         pop_group = buffer_out[432];
-  wire [5:0]   pop_shift = buffer_out[438:433];
-  wire [5:0]   pop_column = buffer_out[444:439];
-  wire [1:0]   unused_tag = buffer_out[446:445];
+  wire [5:0]   pop_shift = buffer_out[437:432];
+  wire [5:0]   pop_column = buffer_out[443:438];
+  wire [2:0]   unused_tag = buffer_out[446:444];
+  reg          pop_group;
   wire [1151:0] pop_word = pop_group ? fin_q1 : fin_q0;
+
+  // group of the next pop, registered a cycle ahead to shorten the expansion path
+  always @(posedge clk) begin
+    pop_group <= next_tag[6];
+  end
   reg  [383:0] pop_posterior;
 
   generate
@@ -782,8 +787,8 @@ module ldpc_core (
 
   // clear a cycle ahead of the pop, so that a read two cycles after the decision follows the write
   // both halves are read as a pair a cycle apart, so both pending bits clear at the half 0 beat
-  assign clear = pop_count_next != 6'd0 && !next_tag[6];
-  assign clear_slot = next_tag[7];
+  assign clear = pop_count_next != 6'd0 && !next_tag[7];
+  assign clear_slot = next_tag[8];
   assign clear_column = next_tag[5:0];
 
   always @(posedge clk) begin

@@ -227,6 +227,7 @@ module ldpc_sequencer (
   );
 
   wire [2:0] pointer_set = pointer_slot ? shift_sets[5:3] : shift_sets[2:0];
+  wire [5:0] next_column = pointer_readout ? pointer_entry[5:0] : schedule[5:0];
   wire       schedule_first_read = pointer_first_iteration && schedule[82];
 
   reg       candidate_valid;
@@ -246,6 +247,8 @@ module ldpc_sequencer (
   reg       candidate_half;
   reg       candidate_both;
   reg       candidate_final;
+  reg [6:0] candidate_index;
+  reg [5:0] candidate_limit;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -258,7 +261,7 @@ module ldpc_sequencer (
     candidate_slot            <= pointer_slot;
     candidate_readout         <= pointer_readout;
     candidate_first           <= pointer_first;
-    candidate_column          <= pointer_readout ? pointer_entry[5:0] : schedule[5:0];
+    candidate_column          <= next_column;
     candidate_value           <= schedule[6 + 9*pointer_set +: 9];
     candidate_position        <= schedule[81:78];
     candidate_last            <= pointer_readout ? (pointer_entry == 8'd9) : schedule[83];
@@ -272,20 +275,20 @@ module ldpc_sequencer (
     candidate_half            <= pointer_half;
     candidate_both            <= pointer_both;
     candidate_final           <= pointer_final;
+    candidate_index           <= pointer_slot ? 7'd52 + {1'b0, next_column} : {1'b0, next_column};
+    candidate_limit           <= {1'b0, pointer_degree, 1'b0} + 6'd9;
   end
 
   // scoreboard, one pending bit for each slot and column
   reg [103:0] pending;
 
-  wire [6:0] candidate_index = candidate_slot ? 7'd52 + {1'b0, candidate_column} : {1'b0, candidate_column};
   wire [6:0] clear_index = clear_slot ? 7'd52 + {1'b0, clear_column} : {1'b0, clear_column};
 
   // write-back end of the last pass, counted down
   reg [5:0] tail;
   reg       even;
 
-  wire [5:0] tail_limit = {1'b0, candidate_degree, 1'b0} + 6'd9;
-  wire       tail_ok = candidate_readout || !candidate_first || tail <= tail_limit;
+  wire       tail_ok = candidate_readout || !candidate_first || tail <= candidate_limit;
   wire       pending_ok = candidate_readout || !pending[candidate_index];
   wire       load_ok = !candidate_from_load || load_ready[candidate_slot];
 

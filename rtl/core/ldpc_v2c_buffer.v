@@ -11,7 +11,7 @@ module ldpc_v2c_buffer #(
   input  [WIDTH-1:0] push_data,
   input              pop,
   output [WIDTH-1:0] pop_data,
-  output [7:0]       next_tag
+  output [8:0]       next_tag
 );
 
   reg [4:0] write_pointer;
@@ -63,7 +63,7 @@ module ldpc_v2c_buffer #(
   // tag of the entry that the next pop takes
   wire [4:0] next_pointer = !pop ? read_pointer : (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
 
-  assign next_tag = entries[next_pointer*WIDTH + WIDTH - 8 +: 8];
+  assign next_tag = entries[next_pointer*WIDTH + WIDTH - 9 +: 9];
 
   // check the fill level
   always @(posedge clk) begin
