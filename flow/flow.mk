@@ -40,6 +40,7 @@ $(BUILD)/%/1_synth.stamp: FORCE
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	@echo "flow: synthesizing $*"
+	@{ git log -1 --format=%h; git status --porcelain -- $(RTL_$*) | sed 's/^/changed: /'; } > $(BUILD)/$*/1_synth.commit
 	RTL_FILES="$(RTL_$*)" SDC_FILE=$(SDC_$*) MACRO_LIBS="$(MACRO_LIBS_$*)" \
 	  $(SYNTH_RUN) $* $(BUILD)/$* > $(BUILD)/$*/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/1_synth.log; exit 1; }
 	@grep -h -E "cells|area|slack" $(BUILD)/$*/synth_results.txt | head -8
