@@ -181,7 +181,7 @@ module ldpc_tb;
     cycle <= cycle + 1;
   end
 
-  // Track the time base: ticks of 64 core cycles from the end of rst_core_n
+  // Track the time base: ticks of 1,024 core cycles from the end of rst_core_n
   always @(posedge clk_core) begin
     if (!rst_core_n)
       core_cycles <= 0;
@@ -189,8 +189,8 @@ module ldpc_tb;
       core_cycles <= core_cycles + 1;
   end
 
-  function automatic logic [15:0] time_base();
-    return 16'(core_cycles >> 6);
+  function automatic logic [23:0] time_base();
+    return 24'(core_cycles >> 10);
   endfunction
 
   // Watchdog
@@ -248,7 +248,7 @@ module ldpc_tb;
     word = word_mem[index];
     desc = word[143:96];
     if (word[144])
-      desc[47:32] = desc[47:32] + time_base();
+      desc[47:24] = desc[47:24] + time_base();
     ing_valid <= 1'b1;
     ing_llr <= word[95:0];
     ing_desc <= desc;
@@ -945,7 +945,7 @@ module ldpc_tb;
     logic [31:0] c;
     logic [31:0] d;
     logic [31:0] value;
-    logic [15:0] start_tick;
+    logic [23:0] start_tick;
     for (int index = 0; index < CMDS_MAX; index++) begin
       command = cmd_mem[index];
       op = int'(command[127:120]);
@@ -1008,14 +1008,14 @@ module ldpc_tb;
         OP_W1C_RACE: w1c_race(int'(b), int'(c), d);
         OP_CHECK_TIME: begin
           axi_read(12'h014, 0, value);
-          if (int'(value[15:0]) > int'(time_base()) + 1 || int'(value[15:0]) + 2 < int'(time_base()))
-            fail($sformatf("TIME reads %0d, the time base is %0d", value[15:0], time_base()));
+          if (int'(value[23:0]) > int'(time_base()) + 1 || int'(value[23:0]) + 1 < int'(time_base()) || value[31:24] != 0)
+            fail($sformatf("TIME reads %0d, the time base is %0d", value, time_base()));
           else
-            $display("bench: TIME reads %0d at time base %0d", value[15:0], time_base());
+            $display("bench: TIME reads %0d at time base %0d", value, time_base());
         end
         OP_WAIT_TICKS: begin
           start_tick = time_base();
-          while (16'(time_base() - start_tick) < b[15:0])
+          while (24'(time_base() - start_tick) < b[23:0])
             @(posedge clk_core);
         end
         OP_AXI_RW: axi_read_write(a[11:0], b, c, d);

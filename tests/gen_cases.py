@@ -50,7 +50,7 @@ CNT_DROPPED = 0x030
 CNT_RETX = 0x034
 
 ID_VALUE = 0x4C445043
-CONTROL_RESET = 0x33
+CONTROL_RESET = 0x03
 CONTROL_MASK = 0xF3
 STATUS_MASK = 0x00FF7F1F
 IRQ_NACK = 1
@@ -58,12 +58,13 @@ IRQ_EXPIRED = 2
 IRQ_DROPPED = 4
 DEFERRAL_SLOTS = 18
 
-# Deadline offset far enough that the cap is the descriptor's limit
+# Deadline offset in ticks of 1,024 cycles, far enough that the cap is the
+# descriptor's limit and no waiting id expires within a run
 FAR = 0x2000
 WAIT_LIMIT = 60000
 
 
-def control(dispatch=1, early=1, shift=3):
+def control(dispatch=1, early=1, shift=0):
     return dispatch | early << 1 | shift << 4
 
 
@@ -262,7 +263,7 @@ def _runs(units):
 
 def find_seed(z, rows, snr, want, *, limit=8, early_term=True, start=0, corrupt=0):
     """First seed whose decode matches want(result, ack)."""
-    for seed in range(start, start + 400):
+    for seed in range(start, start + 3000):
         _, llrs = model.make_codeblock(z, rows, snr, seed, corrupt)
         result = model.decode(z, rows, llrs, limit, early_term)
         if want(result, model.crc_ok(result.bits)):
@@ -337,17 +338,17 @@ def small():
     case.wait_records()
 
     # the smallest sizes, paired and alone, mixed R
-    case.note("Z 2, 15 and 36")
+    case.note("Z 3, 15 and 36")
     case.write(CONTROL, control(dispatch=0))
     pairs = []
-    for n, (z, rows) in enumerate(((2, 4), (2, 4), (15, 9), (15, 9), (36, 17), (36, 17))):
+    for n, (z, rows) in enumerate(((3, 4), (3, 4), (15, 9), (15, 9), (36, 17), (36, 17))):
         pairs.append(case.codeblock(z, rows, seed=2300 + n, snr=1.5, limit=8)[0])
     case.send(pairs)
     case.wait_sent()
     case.write(CONTROL, control())
     case.wait_records()
     singles = []
-    for n, (z, rows) in enumerate(((2, 42), (15, 23), (36, 5), (15, 4), (2, 11), (36, 42))):
+    for n, (z, rows) in enumerate(((3, 42), (15, 23), (36, 5), (15, 4), (3, 11), (36, 42))):
         singles.append(case.codeblock(z, rows, seed=2400 + n, snr=1.0, limit=8)[0])
     case.send(singles)
     case.wait_records()
@@ -371,7 +372,7 @@ def rows():
 
     # four-row codeblocks one at a time
     case.note("R 4 alone")
-    for n, z in enumerate((2, 7, 16, 24, 48, 52, 64, 96)):
+    for n, z in enumerate((3, 7, 16, 24, 48, 52, 64, 96)):
         unit, _, _ = case.codeblock(z, 4, seed=3000 + n, snr=5.0, limit=10)
         case.send([unit])
         case.wait_records()
@@ -423,7 +424,7 @@ def early():
     # a small pair where one half stops after one iteration and the other runs on
     case.note("pair, one stops after one")
     for z, r, wants in ((4, 12, (stops_after(1), runs_on)), (4, 12, (runs_on, stops_after(1))),
-                        (2, 4, (stops_after(1), runs_on))):
+                        (3, 8, (stops_after(1), runs_on))):
         case.write(CONTROL, control(dispatch=0))
         units = [searched(z, r, 6.0 if want is not runs_on else -6.0, want, 0) for want in wants]
         case.send(units)
@@ -440,7 +441,7 @@ def early():
     # stops after one and two iterations, back to back
     case.note("stops after 1 and 2, mixed")
     units = []
-    for n, (z, r, snr, want) in enumerate(((2, 8, 6.0, stops_after(1)), (12, 6, 4.0, stops_after(2)),
+    for n, (z, r, snr, want) in enumerate(((4, 6, 6.0, stops_after(1)), (12, 6, 4.0, stops_after(2)),
                                            (72, 14, 2.0, stops_after(3)), (3, 8, 6.0, stops_after(1)),
                                            (12, 6, 4.0, stops_after(2)), (40, 10, 3.0, stops_after(4)))):
         units.append(searched(z, r, snr, want, 4500 + 50 * n))
@@ -491,63 +492,79 @@ def harq():
     case.check_counters()
     case.check_idle()
 
-    # expiry while deferred: dispatch held, three ticks of deadline
+    # expiry while deferred: dispatch held, a deadline of two ticks
     case.note("expiry while deferred")
     case.write(CONTROL, control(dispatch=0))
-    held = case.unit(case.llr_words(16, 4, 12, seed=5020, deadline=3), model.expiry_record(12), 0)
+    case.ticks(1)
+    held = case.unit(case.llr_words(16, 4, 12, seed=5020, deadline=2), model.expiry_record(12), 0)
     case.expiry(12)
     case.send([held])
     case.wait_sent()
-    case.ticks(10)
+    case.ticks(3)
     case.wait_records()
     case.write(CONTROL, control())
     case.read(IRQ_STATUS, IRQ_NACK | IRQ_DROPPED | IRQ_EXPIRED)
     case.check_counters()
     case.check_idle()
 
-    # expiry while waiting: NACK well before a 40-tick deadline
+    # expiry while waiting: a one-iteration NACK well before a three-tick deadline
     case.note("expiry while waiting")
     case.write(IRQ_STATUS, IRQ_NACK | IRQ_DROPPED | IRQ_EXPIRED)
     case.read(IRQ_STATUS, 0)
-    unit, _, ack = case.codeblock(16, 4, cb_id=13, seed=5030, snr=2.0, corrupt=30, limit=1, deadline=40)
+    case.ticks(1)
+    unit, _, ack = case.codeblock(16, 4, cb_id=13, seed=5030, snr=2.0, corrupt=30, limit=1, deadline=3)
     assert not ack
     case.send([unit])
     case.wait_records()
     case.read(IRQ_STATUS, IRQ_NACK)
     case.check_idle()
-    case.ticks(60)
+    case.ticks(4)
     case.waiting.discard(13)
     case.counts["expired"] += 1
     case.read(IRQ_STATUS, IRQ_NACK | IRQ_EXPIRED)
     case.check_counters()
     case.check_idle()
 
-    # a near deadline caps the iterations at one
+    # a near deadline caps the iterations at one: remaining 2 or 3 >> 1
     case.note("cap 1 from a near deadline")
+    case.write(CONTROL, control(shift=1))
     seed = find_seed(16, 4, -1.0, lambda result, ack: result.iterations >= 3, limit=10, start=5100)
-    unit, _, ack = case.codeblock(16, 4, cb_id=14, seed=seed, snr=-1.0, limit=10, deadline=14, cap=1)
+    case.ticks(1)
+    unit, _, ack = case.codeblock(16, 4, cb_id=14, seed=seed, snr=-1.0, limit=10, deadline=3, cap=1)
     case.send([unit])
     case.wait_records()
     if not ack:
-        case.ticks(20)
+        case.ticks(4)
         case.waiting.discard(14)
         case.counts["expired"] += 1
 
-    # a mid cap from ITER_SHIFT 8: remaining 768 to 1023 gives 3
-    case.note("cap 3 from ITER_SHIFT 8")
-    case.write(CONTROL, control(shift=8))
+    # a mid cap: remaining 192 to 255 >> 6 gives 3, and the deadline lies
+    # beyond the end of the run
+    case.note("cap 3 from ITER_SHIFT 6")
+    case.write(CONTROL, control(shift=6))
     seed = find_seed(16, 4, -1.5, lambda result, ack: result.iterations >= 5, limit=12, start=5200)
-    unit, _, _ = case.codeblock(16, 4, cb_id=15, seed=seed, snr=-1.5, limit=12, deadline=1000, cap=3)
+    unit, _, _ = case.codeblock(16, 4, cb_id=15, seed=seed, snr=-1.5, limit=12, deadline=200, cap=3)
     case.send([unit])
     case.wait_records()
 
-    # a NACK whose deadline passed during decoding frees its id
+    # A NACK whose deadline passes before decode done frees its id. The
+    # egress is held until the collector is full, so that the codeblock
+    # cannot be collected before its deadline.
     case.note("NACK after its deadline")
-    case.write(CONTROL, control(shift=0))
-    late, result, ack = case.codeblock(96, 42, cb_id=16, seed=5300, snr=2.0, corrupt=1500, limit=15,
-                                       deadline=40, expired=True)
-    assert not ack and result.iterations == 15
+    case.egress(3)
+    fillers = [case.codeblock(3, 4, seed=5400 + n, snr=6.0, limit=4, quiet=True)[0] for n in range(36)]
+    case.send(fillers)
+    case.wait_sent()
+    case.cycles(6000)
+    case.write(CONTROL, control(shift=1))
+    case.ticks(1)
+    late, result, ack = case.codeblock(16, 4, cb_id=16, seed=5300, snr=2.0, corrupt=30, limit=8,
+                                       deadline=3, cap=1, expired=True)
+    assert not ack
     case.send([late])
+    case.wait_sent()
+    case.ticks(5)
+    case.egress(0)
     case.wait_records()
     case.write(CONTROL, control())
     again, _, _ = case.codeblock(16, 4, cb_id=16, seed=5310, snr=5.0, limit=8)
@@ -568,7 +585,7 @@ def backpressure():
     case.egress(1, 96)
     mixed = [case.codeblock(z, r, seed=6000 + n, snr=0.5, limit=6)[0]
              for n, (z, r) in enumerate(((96, 42), (48, 12), (48, 12), (16, 8), (64, 20),
-                                         (96, 10), (24, 4), (24, 4), (80, 6), (2, 4)))]
+                                         (96, 10), (24, 4), (24, 4), (80, 6), (3, 4)))]
     case.send(mixed[:5])
     case.send(mixed[5:], gaps=True)
     case.wait_records()
@@ -705,11 +722,12 @@ def axi():
     case.write(IRQ_ENABLE, IRQ_EXPIRED)
     case.write(CONTROL, control(dispatch=0))
     cb_id = case.take_id()
+    case.ticks(1)
     held = case.unit(case.llr_words(8, 4, cb_id, seed=7010, deadline=2), model.expiry_record(cb_id), 0)
     case.expiry(cb_id)
     case.send([held])
     case.wait_sent()
-    case.ticks(6)
+    case.ticks(3)
     case.wait_records()
     case.write(CONTROL, CONTROL_RESET)
     case.read(IRQ_STATUS, IRQ_EXPIRED, 0x7)
@@ -843,8 +861,8 @@ def framing():
     # invalid lifting sizes and row counts
     case.note("invalid Z and R")
     units = []
-    for n, (z, r) in enumerate(((0, 8), (1, 8), (17, 8), (97, 8), (127, 4), (50, 10), (24, 0), (24, 3),
-                                (24, 43), (24, 63))):
+    for n, (z, r) in enumerate(((0, 8), (1, 8), (2, 8), (17, 8), (97, 8), (127, 4), (50, 10), (24, 0),
+                                (24, 3), (24, 43), (24, 63))):
         desc = model.descriptor(z, r, 30 + n, 4, FAR)
         words = [dict(sop=int(k == 0), eop=int(k == 5), desc=desc, llr=0x123456789ABCDEF * (k + 1)) for k in range(6)]
         units.append(case.dropped(words))
