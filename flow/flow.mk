@@ -1,7 +1,9 @@
 # Layout flow
 
 FLOW_ROOT := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ifndef SYNTH_RUN
 include $(FLOW_ROOT)/tools/tools.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
