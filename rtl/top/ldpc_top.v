@@ -45,7 +45,9 @@ module ldpc_top (
   input          test_mode
 );
 
-  // Register the core reset
+  // Register the core reset for the cores only
+  // The front end and the back end take the reset port directly, so that a
+  // word offered in the first cycle after rst_core_n ends is taken.
   reg rst_core_q;
 
   always @(posedge clk_core) begin
@@ -106,10 +108,10 @@ module ldpc_top (
   wire [1:0]    read_word;
   wire [255:0]  read_data;
 
-  // Hold the codeblock ports during the first reset cycle
-  // The units see the registered reset one cycle late, so ing_ready and
-  // egr_valid are also gated with the reset port to stay low while it is
-  // asserted.
+  // Hold the codeblock ports in the first reset cycle
+  // A synchronous reset acts only at the edge that ends that cycle, so
+  // ing_ready and egr_valid are gated with the reset port to stay low while
+  // it is asserted.
   wire          front_ing_ready;
   wire          egress_valid;
 
@@ -118,7 +120,7 @@ module ldpc_top (
 
   ldpc_front u_front (
     .clk_core          (clk_core),
-    .rst_n             (rst_core_q),
+    .rst_n             (rst_core_n),
     .test_mode         (test_mode),
     .ing_valid         (ing_valid),
     .ing_ready         (front_ing_ready),
@@ -230,7 +232,7 @@ module ldpc_top (
   // Back end
   ldpc_collector u_collector (
     .clk_core         (clk_core),
-    .rst_n            (rst_core_q),
+    .rst_n            (rst_core_n),
     .test_mode        (test_mode),
     .core_valid       (cb_out_valid),
     .core_ready       (cb_out_ready),
@@ -257,7 +259,7 @@ module ldpc_top (
 
   ldpc_egress u_egress (
     .clk_core         (clk_core),
-    .rst_n            (rst_core_q),
+    .rst_n            (rst_core_n),
     .test_mode        (test_mode),
     .record_valid     (record_valid),
     .record_buffer    (record_buffer),
@@ -282,7 +284,7 @@ module ldpc_top (
 
   ldpc_counters u_counters (
     .clk_core    (clk_core),
-    .rst_n       (rst_core_q),
+    .rst_n       (rst_core_n),
     .test_mode   (test_mode),
     .ev_arrived  (ev_arrived),
     .ev_ack      (ev_ack),
