@@ -128,6 +128,7 @@ check-floorplan-top: check-floorplan-ldpc_top
 # Each case names the rules it is checked by and whether it must pass. A
 # failing case must fail on its own rule, not on a crash or another rule.
 check-floorplan-cases:
+	@mkdir -p $(BUILD)
 	@for case in tests/cases/floorplan_core_*.def; do \
 	  rules=$$(sed -n 's/^# rule: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  echo "flow: checking $$case by $$rules, which must $$expect"; \
