@@ -58,18 +58,19 @@ set_load 5 [all_outputs]
 set_load 5 $inputs
 
 # Budget the ports from the top floorplan
-# In the top the cores stand in a row along the south edge, and the band of
-# top logic above them keeps the registers that face a core inside that
-# core's 205 um width. A top register is then at most about 250 um of wire
-# from a core pin. Buffered wire on M4 to M6 takes about 0.6 ps/um at SS, so
-# about 150 ps, and with the top flop's clock-to-output (about 60 ps) and
-# 30 ps of skew between the levels an input arrives at about 240 ps (25%).
-# It is budgeted at 30%. Core outputs feed the collector in the middle of the
-# band, at most about 450 um from core 0 or core 3 (about 270 ps), and pass
-# its four-way select (about 100 ps) before a register, so they get 50%.
-# The core's clock insertion delay is budgeted at 200 ps at SS: the top's tree
-# reaches the four clock pins, 860 um apart, in about 250 ps and its own
-# registers in about 450 ps, so the core's tree must make up the difference.
+# In the top the cores stand in a row along the south edge, and the 162 um
+# band of top logic above them keeps the registers that face a core inside
+# that core's 224 um width. A top register is then at most about 280 um of
+# wire from a core pin. Buffered wire took about 0.6 ps/um at SS in a
+# placed trial top, so that wire costs about 170 ps. With the top flop's
+# clock-to-output (about 60 ps) and 30 ps of skew between the levels, an
+# input arrives at about 260 ps (27%), and it is budgeted at 30%. Core
+# outputs feed the collector in the middle of the band, up to about 500 um
+# from core 0 or core 3 (about 300 ps), and pass its four-way select (about
+# 100 ps) before a register, so they get 50%. The core's clock insertion
+# delay is budgeted at 200 ps at SS: the top's tree reaches the four clock
+# pins, 930 um apart, in about 250 ps and its own registers in about 450 ps,
+# so the core's tree must make up the difference.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set input_budget [expr {0.30 * $core_period}]
