@@ -662,7 +662,7 @@ module ldpc_core (
   reg  [4:0]   wb_beat;
   wire         pop = (pop_count != 6'd0);
 
-  ldpc_v2c_buffer #(.DEPTH(22), .WIDTH(447)) u_buffer (
+  ldpc_v2c_buffer #(.DEPTH(20), .WIDTH(447)) u_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -57,7 +57,17 @@ module ldpc_load_buffer (
     end
   endgenerate
 
-  assign head = entries[read_pointer*288 +: 288];
+  reg [287:0] selected;
+  integer   index;
+
+  // one-hot read select
+  always @(*) begin
+    selected = {288{1'b0}};
+    for (index = 0; index < DEPTH; index = index + 1)
+      selected = selected | ({288{read_pointer == index[1:0]}} & entries[index*288 +: 288]);
+  end
+
+  assign head = selected;
   assign count = fill;
 
   // never overflow

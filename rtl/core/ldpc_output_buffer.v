@@ -58,7 +58,17 @@ module ldpc_output_buffer (
   endgenerate
 
   assign valid = (fill != 5'd0);
-  assign head = entries[read_pointer*53 +: 53];
+  reg [52:0] selected;
+  integer   index;
+
+  // one-hot read select
+  always @(*) begin
+    selected = {53{1'b0}};
+    for (index = 0; index < DEPTH; index = index + 1)
+      selected = selected | ({53{read_pointer == index[4:0]}} & entries[index*53 +: 53]);
+  end
+
+  assign head = selected;
 
   // space is reserved before a read-out pass starts
   always @(posedge clk) begin

@@ -1,7 +1,7 @@
 // V2C buffer
 
 module ldpc_v2c_buffer #(
-  parameter DEPTH = 22,
+  parameter DEPTH = 20,
   parameter WIDTH = 445
 ) (
   input              clk,
@@ -58,12 +58,24 @@ module ldpc_v2c_buffer #(
     end
   endgenerate
 
-  assign pop_data = entries[read_pointer*WIDTH +: WIDTH];
-
-  // tag of the entry that the next pop takes
+  // one-hot read selects, and the tag of the entry that the next pop takes
   wire [4:0] next_pointer = !pop ? read_pointer : (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
 
-  assign next_tag = entries[next_pointer*WIDTH + WIDTH - 9 +: 9];
+  reg [WIDTH-1:0] selected;
+  reg [8:0]       tag;
+  integer         index;
+
+  always @(*) begin
+    selected = {WIDTH{1'b0}};
+    tag = 9'd0;
+    for (index = 0; index < DEPTH; index = index + 1) begin
+      selected = selected | ({WIDTH{read_pointer == index[4:0]}} & entries[index*WIDTH +: WIDTH]);
+      tag = tag | ({9{next_pointer == index[4:0]}} & entries[index*WIDTH + WIDTH - 9 +: 9]);
+    end
+  end
+
+  assign pop_data = selected;
+  assign next_tag = tag;
 
   // check the fill level
   always @(posedge clk) begin
