@@ -15,15 +15,15 @@ module ldpc_defer_mem (
   input            filled_ready,
   output [4:0]     filled_slot,
 
-  input  [1:0]     read_valid,
-  output [1:0]     read_ready,
-  input  [9:0]     read_slot,
-  input  [13:0]    read_beat,
-  input  [1:0]     read_stream,
-  input  [1:0]     read_zero,
-  input  [1:0]     read_flush,
-  output [1:0]     read_data_valid,
-  output [575:0]   read_data
+  input            read_valid,
+  output           read_ready,
+  input  [4:0]     read_slot,
+  input  [6:0]     read_beat,
+  input            read_zero,
+  input  [3:0]     read_tag,
+  output           read_data_valid,
+  output [3:0]     read_data_tag,
+  output [287:0]   read_data
 );
 
   // First word of each deferral slot
@@ -48,41 +48,6 @@ module ldpc_defer_mem (
       5'd16:   slot_base = 11'd1808;
       default: slot_base = 11'd1921;
     endcase
-  endfunction
-
-  // Rotating priority among the writer and the two read ports
-  function [2:0] round_robin(input [2:0] request, input [1:0] last);
-    reg [2:0] grant;
-    begin
-      grant = 3'd0;
-      case (last)
-        2'd0: begin
-          if (request[1])
-            grant = 3'b010;
-          else if (request[2])
-            grant = 3'b100;
-          else if (request[0])
-            grant = 3'b001;
-        end
-        2'd1: begin
-          if (request[2])
-            grant = 3'b100;
-          else if (request[0])
-            grant = 3'b001;
-          else if (request[1])
-            grant = 3'b010;
-        end
-        default: begin
-          if (request[0])
-            grant = 3'b001;
-          else if (request[1])
-            grant = 3'b010;
-          else if (request[2])
-            grant = 3'b100;
-        end
-      endcase
-      round_robin = grant;
-    end
   endfunction
 
   // Write packing state
@@ -124,49 +89,58 @@ module ldpc_defer_mem (
   wire         head_last = queue_last[queue_read_pointer];
   wire         head_request = queue_count != 3'd0 && !(head_last && (filled_pending || last_written));
 
-  // Arbitrate each macro
-  reg  [2:0]   macro_request [0:7];
-  wire [2:0]   macro_grant [0:7];
-  reg  [1:0]   macro_last [0:7];
+  // Read stage A, the two words of a beat
+  reg          a_valid;
+  reg  [10:0]  a_word;
+  reg  [2:0]   a_phase;
+  reg          a_zero;
+  reg  [3:0]   a_tag;
+
+  wire [10:0]  a_word_next = a_word + 11'd1;
+  wire [2:0]   a_first_macro = a_word[2:0];
+  wire [2:0]   a_second_macro = a_word_next[2:0];
+  wire [2:0]   write_macro = head_address[2:0];
+
+  // Let the writer win a macro that it lost in the previous cycle
+  reg          write_waited;
+  wire         conflict = a_valid && !a_zero && head_request
+                          && (write_macro == a_first_macro || write_macro == a_second_macro);
+  wire         read_go = a_valid && !(conflict && write_waited);
+  wire         write_go = head_request && !(conflict && !write_waited);
+  wire         read_access = read_go && !a_zero;
+
+  wire [6:0]   request_beat = read_beat;
+  wire [10:0]  request_word = slot_base(read_slot) + {4'd0, request_beat} + {7'd0, request_beat[6:3]};
+
+  assign read_ready = rst_n && (!a_valid || read_go);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      write_waited <= 1'b0;
+    end else begin
+      if (read_ready)
+        a_valid <= read_valid;
+      write_waited <= head_request && !write_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_ready) begin
+      a_word <= request_word;
+      a_phase <= request_beat[2:0];
+      a_zero <= read_zero;
+      a_tag <= read_tag;
+    end
+  end
+
+  // Macro inputs
   reg  [7:0]   macro_enable;
   reg  [7:0]   macro_write;
   reg  [7:0]   macro_address [0:7];
   reg  [255:0] macro_write_data;
   wire [255:0] macro_read_data [0:7];
-
-  wire [1:0]   port_request;
-  wire [10:0]  port_address [0:1];
-  reg          write_granted;
-  reg  [1:0]   port_granted;
-
-  genvar gp;
-  genvar gm;
-
   integer m;
-
-  always @* begin
-    for (m = 0; m < 8; m = m + 1) begin
-      macro_request[m][0] = head_request && head_address[10:8] == m[2:0];
-      macro_request[m][1] = port_request[0] && port_address[0][10:8] == m[2:0];
-      macro_request[m][2] = port_request[1] && port_address[1][10:8] == m[2:0];
-    end
-  end
-
-  generate
-    for (gm = 0; gm < 8; gm = gm + 1) begin : g_grant
-      assign macro_grant[gm] = round_robin(macro_request[gm], macro_last[gm]);
-    end
-  endgenerate
-
-  always @* begin
-    write_granted = 1'b0;
-    port_granted = 2'b00;
-    for (m = 0; m < 8; m = m + 1) begin
-      write_granted = write_granted | macro_grant[m][0];
-      port_granted[0] = port_granted[0] | macro_grant[m][1];
-      port_granted[1] = port_granted[1] | macro_grant[m][2];
-    end
-  end
 
   // Pack beats into words
   always @(posedge clk) begin
@@ -211,11 +185,11 @@ module ldpc_defer_mem (
           queue_write_pointer <= queue_write_pointer + 2'd1;
         end
       end
-      if (write_granted)
+      if (write_go)
         queue_read_pointer <= queue_read_pointer + 2'd1;
       queue_count <= queue_count
                      + (write_accept ? (beat_two_words ? 3'd2 : 3'd1) : 3'd0)
-                     - (write_granted ? 3'd1 : 3'd0);
+                     - (write_go ? 3'd1 : 3'd0);
     end
   end
 
@@ -227,8 +201,8 @@ module ldpc_defer_mem (
       filled_pending <= 1'b0;
       filled_pending_slot <= 5'd0;
     end else begin
-      last_written <= write_granted && head_last;
-      if (write_granted && head_last)
+      last_written <= write_go && head_last;
+      if (write_go && head_last)
         last_written_slot <= queue_slot[queue_read_pointer];
       if (last_written) begin
         filled_pending <= 1'b1;
@@ -247,36 +221,31 @@ module ldpc_defer_mem (
     if (!rst_n) begin
       macro_enable <= 8'd0;
       macro_write <= 8'd0;
-      for (m = 0; m < 8; m = m + 1)
-        macro_last[m] <= 2'd2;
     end else begin
       for (m = 0; m < 8; m = m + 1) begin
-        macro_enable[m] <= |macro_grant[m];
-        macro_write[m] <= macro_grant[m][0];
-        if (macro_grant[m][0])
-          macro_last[m] <= 2'd0;
-        else if (macro_grant[m][1])
-          macro_last[m] <= 2'd1;
-        else if (macro_grant[m][2])
-          macro_last[m] <= 2'd2;
+        macro_enable[m] <= (write_go && write_macro == m[2:0])
+                           || (read_access && (a_first_macro == m[2:0] || a_second_macro == m[2:0]));
+        macro_write[m] <= write_go && write_macro == m[2:0];
       end
     end
   end
 
   always @(posedge clk) begin
     for (m = 0; m < 8; m = m + 1) begin
-      if (macro_grant[m][0])
-        macro_address[m] <= head_address[7:0];
-      else if (macro_grant[m][1])
-        macro_address[m] <= port_address[0][7:0];
+      if (write_go && write_macro == m[2:0])
+        macro_address[m] <= head_address[10:3];
+      else if (a_first_macro == m[2:0])
+        macro_address[m] <= a_word[10:3];
       else
-        macro_address[m] <= port_address[1][7:0];
+        macro_address[m] <= a_word_next[10:3];
     end
-    if (write_granted)
+    if (write_go)
       macro_write_data <= queue_data[queue_read_pointer];
   end
 
-  // Place the eight macros
+  // Place the eight macros, consecutive words in consecutive macros
+  genvar gm;
+
   generate
     for (gm = 0; gm < 8; gm = gm + 1) begin : g_bank
       ldpc_sram_256x256 u_sram (
@@ -290,171 +259,71 @@ module ldpc_defer_mem (
     end
   endgenerate
 
-  // Read ports
-  generate
-    for (gp = 0; gp < 2; gp = gp + 1) begin : g_port
-      reg          a_valid;
-      reg  [10:0]  a_first_word;
-      reg  [10:0]  a_second_word;
-      reg  [2:0]   a_phase;
-      reg          a_stream;
-      reg          a_zero;
-      reg          a_flush;
+  // Follow each read through the macros
+  reg          tag1_valid;
+  reg          tag1_memory;
+  reg  [2:0]   tag1_macro;
+  reg  [2:0]   tag1_phase;
+  reg  [3:0]   tag1_tag;
+  reg          tag2_valid;
+  reg          tag2_memory;
+  reg  [2:0]   tag2_macro;
+  reg  [2:0]   tag2_phase;
+  reg  [3:0]   tag2_tag;
+  reg          tag3_valid;
+  reg          tag3_memory;
+  reg  [2:0]   tag3_phase;
+  reg  [3:0]   tag3_tag;
+  reg  [255:0] first_word;
+  reg  [255:0] second_word;
 
-      reg          b_valid;
-      reg  [10:0]  b_first_word;
-      reg  [10:0]  b_second_word;
-      reg  [2:0]   b_phase;
-      reg          b_stream;
-      reg          b_zero;
-      reg          b_need_first;
+  wire [2:0]   tag2_next_macro = tag2_macro + 3'd1;
+  wire [511:0] word_pair = {second_word, first_word};
+  wire [287:0] word_pair_beat = word_pair[{1'b0, tag3_phase, 5'd0} +: 288];
 
-      reg  [10:0]  cache_tag [0:1];
-      reg  [1:0]   cache_tag_valid;
-
-      reg          tag1_valid;
-      reg          tag1_memory;
-      reg  [2:0]   tag1_macro;
-      reg          tag1_end;
-      reg  [2:0]   tag1_phase;
-      reg          tag1_stream;
-      reg          tag2_valid;
-      reg          tag2_memory;
-      reg  [2:0]   tag2_macro;
-      reg          tag2_end;
-      reg  [2:0]   tag2_phase;
-      reg          tag2_stream;
-      reg          tag3_valid;
-      reg          tag3_memory;
-      reg          tag3_end;
-      reg  [2:0]   tag3_phase;
-      reg          tag3_stream;
-      reg  [255:0] word_data;
-      reg  [255:0] previous_word [0:1];
-      reg          beat_valid;
-      reg  [287:0] beat_data;
-
-      wire [6:0]   request_beat = read_beat[7 * gp +: 7];
-      wire [10:0]  request_word = slot_base(read_slot[5 * gp +: 5]) + {4'd0, request_beat} + {7'd0, request_beat[6:3]};
-
-      wire         issue = b_valid && (b_zero || port_granted[gp]);
-      wire         b_done = issue && (b_zero || !b_need_first);
-      wire         a_move = a_valid && (!b_valid || b_done);
-
-      // Compare with the word that stage B requests last, since the cache tag
-      // is written only after its grant
-      wire         b_same_stream = b_valid && !b_zero && b_stream == a_stream;
-      wire [10:0]  a_tag = b_same_stream ? b_second_word : cache_tag[a_stream];
-      wire         a_tag_valid = b_same_stream || cache_tag_valid[a_stream];
-      wire         a_hit = !a_flush && !a_zero && a_tag_valid && a_tag == a_first_word;
-
-      wire [511:0] word_pair = {word_data, previous_word[tag3_stream]};
-      wire [287:0] word_pair_beat = word_pair[{1'b0, tag3_phase, 5'd0} +: 288];
-
-      assign port_request[gp] = b_valid && !b_zero;
-      assign port_address[gp] = b_need_first ? b_first_word : b_second_word;
-      assign read_ready[gp] = rst_n && (!a_valid || a_move);
-
-      // Stage A: word addresses of the beat
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          a_valid <= 1'b0;
-        end else if (read_ready[gp]) begin
-          a_valid <= read_valid[gp];
-          a_first_word <= request_word;
-          a_second_word <= request_word + 11'd1;
-          a_phase <= request_beat[2:0];
-          a_stream <= read_stream[gp];
-          a_zero <= read_zero[gp];
-          a_flush <= read_flush[gp];
-        end
-      end
-
-      // Stage B: one word request a cycle, the first word skipped on a cache hit
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          b_valid <= 1'b0;
-          b_need_first <= 1'b0;
-        end else if (!b_valid || b_done) begin
-          b_valid <= a_valid;
-          b_first_word <= a_first_word;
-          b_second_word <= a_second_word;
-          b_phase <= a_phase;
-          b_stream <= a_stream;
-          b_zero <= a_zero;
-          b_need_first <= !a_hit;
-        end else if (issue) begin
-          b_need_first <= 1'b0;
-        end
-      end
-
-      // Cache tags follow the granted words
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          cache_tag_valid <= 2'b00;
-        end else if (a_move && a_flush) begin
-          cache_tag_valid <= 2'b00;
-        end else if (port_granted[gp]) begin
-          cache_tag_valid[b_stream] <= 1'b1;
-        end
-        if (port_granted[gp])
-          cache_tag[b_stream] <= port_address[gp];
-      end
-
-      // Follow each issue through the macro
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          tag1_valid <= 1'b0;
-          tag2_valid <= 1'b0;
-          tag3_valid <= 1'b0;
-          beat_valid <= 1'b0;
-        end else begin
-          tag1_valid <= issue;
-          tag2_valid <= tag1_valid;
-          tag3_valid <= tag2_valid;
-          beat_valid <= tag3_valid && tag3_end;
-        end
-      end
-
-      always @(posedge clk) begin
-        tag1_memory <= !b_zero;
-        tag1_macro <= port_address[gp][10:8];
-        tag1_end <= b_done;
-        tag1_phase <= b_phase;
-        tag1_stream <= b_stream;
-        tag2_memory <= tag1_memory;
-        tag2_macro <= tag1_macro;
-        tag2_end <= tag1_end;
-        tag2_phase <= tag1_phase;
-        tag2_stream <= tag1_stream;
-        tag3_memory <= tag2_memory;
-        tag3_end <= tag2_end;
-        tag3_phase <= tag2_phase;
-        tag3_stream <= tag2_stream;
-        if (tag2_valid && tag2_memory)
-          word_data <= macro_read_data[tag2_macro];
-      end
-
-      // Extract the beat from two words
-      always @(posedge clk) begin
-        if (tag3_valid && tag3_end)
-          beat_data <= tag3_memory ? word_pair_beat : 288'd0;
-        if (tag3_valid && tag3_memory)
-          previous_word[tag3_stream] <= word_data;
-      end
-
-      assign read_data_valid[gp] = beat_valid;
-      assign read_data[288 * gp +: 288] = beat_data;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tag1_valid <= 1'b0;
+      tag2_valid <= 1'b0;
+      tag3_valid <= 1'b0;
+    end else begin
+      tag1_valid <= read_go;
+      tag2_valid <= tag1_valid;
+      tag3_valid <= tag2_valid;
     end
-  endgenerate
+  end
+
+  // Register the macro outputs in the cycle after the access
+  always @(posedge clk) begin
+    tag1_memory <= !a_zero;
+    tag1_macro <= a_first_macro;
+    tag1_phase <= a_phase;
+    tag1_tag <= a_tag;
+    tag2_memory <= tag1_memory;
+    tag2_macro <= tag1_macro;
+    tag2_phase <= tag1_phase;
+    tag2_tag <= tag1_tag;
+    tag3_memory <= tag2_memory;
+    tag3_phase <= tag2_phase;
+    tag3_tag <= tag2_tag;
+    if (tag2_valid && tag2_memory) begin
+      first_word <= macro_read_data[tag2_macro];
+      second_word <= macro_read_data[tag2_next_macro];
+    end
+  end
+
+  // Extract the beat from its two words. The extraction is left to the
+  // reader's input registers, to save a cycle of load latency.
+  assign read_data_valid = tag3_valid;
+  assign read_data_tag = tag3_tag;
+  assign read_data = tag3_memory ? word_pair_beat : 288'd0;
 
 `ifndef SYNTHESIS
-  // Check one access per macro in a cycle
+  // Check that no macro is read and written in one cycle
   always @(posedge clk) begin
     if (rst_n) begin
-      for (m = 0; m < 8; m = m + 1)
-        assert ($onehot0(macro_grant[m]))
-        else $error("deferral macro %0d granted to two requesters", m);
+      assert (!(write_go && read_access && (write_macro == a_first_macro || write_macro == a_second_macro)))
+      else $error("deferral macro %0d read and written in one cycle", write_macro);
       assert (!(write_accept && queue_count > 3'd2))
       else $error("deferral write queue overflow");
     end

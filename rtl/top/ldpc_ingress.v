@@ -16,7 +16,7 @@ module ldpc_ingress (
   output           arrive_valid,
   input            arrive_ready,
   output [5:0]     arrive_id,
-  output [15:0]    arrive_deadline,
+  output [23:0]    arrive_deadline,
   output [6:0]     arrive_size,
   output [5:0]     arrive_rows,
   output [3:0]     arrive_limit,
@@ -45,10 +45,10 @@ module ldpc_ingress (
   localparam [2:0] STATE_DISCARD = 3'd4;
   localparam [2:0] STATE_ABORT = 3'd5;
 
-  // 5G NR lifting sizes up to 96
+  // Take the 5G NR lifting sizes from 3 to 96
   function size_valid(input [6:0] size);
     case (size)
-      7'd2, 7'd3, 7'd4, 7'd5, 7'd6, 7'd7, 7'd8, 7'd9, 7'd10, 7'd11,
+      7'd3, 7'd4, 7'd5, 7'd6, 7'd7, 7'd8, 7'd9, 7'd10, 7'd11,
       7'd12, 7'd13, 7'd14, 7'd15, 7'd16, 7'd18, 7'd20, 7'd22, 7'd24,
       7'd26, 7'd28, 7'd30, 7'd32, 7'd36, 7'd40, 7'd44, 7'd48, 7'd52,
       7'd56, 7'd60, 7'd64, 7'd72, 7'd80, 7'd88, 7'd96:
@@ -62,7 +62,7 @@ module ldpc_ingress (
   reg  [95:0]  queue_llr [0:1];
   reg          queue_sop [0:1];
   reg          queue_eop [0:1];
-  reg  [38:0]  queue_desc [0:1];
+  reg  [46:0]  queue_desc [0:1];
   reg          queue_read_pointer;
   reg          queue_write_pointer;
   reg  [1:0]   queue_count;
@@ -88,7 +88,7 @@ module ldpc_ingress (
 
   reg          arrive_valid_q;
   reg  [5:0]   arrive_id_q;
-  reg  [15:0]  arrive_deadline_q;
+  reg  [23:0]  arrive_deadline_q;
   reg  [3:0]   arrive_limit_q;
 
   reg  [287:0] even_lanes;
@@ -106,7 +106,7 @@ module ldpc_ingress (
   wire [95:0]  head_llr = queue_llr[queue_read_pointer];
   wire         head_sop = queue_sop[queue_read_pointer];
   wire         head_eop = queue_eop[queue_read_pointer];
-  wire [38:0]  head_desc = queue_desc[queue_read_pointer];
+  wire [46:0]  head_desc = queue_desc[queue_read_pointer];
 
   wire [6:0]   head_size = head_desc[6:0];
   wire [5:0]   head_rows = head_desc[12:7];
@@ -185,15 +185,15 @@ module ldpc_ingress (
       queue_llr[queue_write_pointer] <= ing_llr;
       queue_sop[queue_write_pointer] <= ing_sop;
       queue_eop[queue_write_pointer] <= ing_eop;
-      queue_desc[queue_write_pointer] <= {ing_desc[47:32], ing_desc[22:0]};
+      queue_desc[queue_write_pointer] <= {ing_desc[47:24], ing_desc[22:0]};
     end
   end
 
   assign ing_ready = ready_q && rst_n;
 
-  // Ignore the reserved descriptor bits
+  // Ignore the reserved descriptor bit
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [8:0]   desc_reserved = ing_desc[31:23];
+  wire         desc_reserved = ing_desc[23];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Mask LLRs at or above Z
@@ -291,7 +291,7 @@ module ldpc_ingress (
       last_word <= head_last_word;
       last_column <= head_rows + 6'd7;
       arrive_id_q <= head_desc[22:17];
-      arrive_deadline_q <= head_desc[38:23];
+      arrive_deadline_q <= head_desc[46:23];
       arrive_limit_q <= head_desc[16:13];
     end
     if (state == STATE_WAIT && answer_valid)
