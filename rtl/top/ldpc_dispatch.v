@@ -1,0 +1,284 @@
+// Dispatcher
+
+module ldpc_dispatch (
+  input             clk,
+  input             rst_n,
+
+  input             job_valid,
+  input  [1:0]      job_core,
+  input             job_slot,
+  input             job_large,
+  input  [6:0]      job_size,
+  input  [5:0]      job_rows,
+  input  [3:0]      job_first_cap,
+  input  [3:0]      job_second_cap,
+  input  [5:0]      job_first_id,
+  input  [5:0]      job_second_id,
+  input             job_first_present,
+  input             job_second_present,
+  input  [4:0]      job_first_defer,
+  input  [4:0]      job_second_defer,
+  input             job_early,
+
+  output            read_valid,
+  input             read_ready,
+  output [4:0]      read_slot,
+  output [6:0]      read_beat,
+  output            read_zero,
+  output [3:0]      read_tag,
+  input             read_data_valid,
+  input  [3:0]      read_data_tag,
+  input  [287:0]    read_data,
+
+  output            release_valid,
+  input             release_ready,
+  output [4:0]      release_first_defer,
+  output [4:0]      release_second_defer,
+  output            release_second,
+
+  output [3:0]      cb_in_valid,
+  input  [7:0]      cb_in_ready,
+  output [1151:0]   cb_in_llr,
+  output [159:0]    cb_in_desc,
+
+  input  [3:0]      core_out_valid,
+  input  [3:0]      core_out_ready,
+  input  [95:0]     core_out_status,
+
+  output [7:0]      slot_busy,
+  output [3:0]      core_small
+);
+
+  wire [7:0]   context_idle;
+  wire [7:0]   candidate_valid;
+  wire [4:0]   candidate_defer [0:7];
+  wire [6:0]   candidate_beat [0:7];
+  wire [7:0]   candidate_zero;
+  wire [7:0]   candidate_header;
+  reg  [7:0]   candidate_taken;
+  wire [7:0]   head_valid;
+  wire [287:0] head_llr [0:7];
+  wire [39:0]  head_desc [0:7];
+  wire [7:0]   head_taken;
+  wire [7:0]   release_pending;
+  reg  [7:0]   release_done;
+  wire [4:0]   release_first [0:7];
+  wire [4:0]   release_second_slot [0:7];
+  wire [7:0]   release_has_second;
+
+  wire [2:0]   job_target = {job_core, job_slot};
+
+  // Load contexts, one for each core slot
+  genvar gk;
+
+  generate
+    for (gk = 0; gk < 8; gk = gk + 1) begin : g_context
+      ldpc_load_context #(
+        .SLOT (gk % 2)
+      ) u_context (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .job_valid            (job_valid && job_target == gk),
+        .job_large            (job_large),
+        .job_size             (job_size),
+        .job_rows             (job_rows),
+        .job_first_cap        (job_first_cap),
+        .job_second_cap       (job_second_cap),
+        .job_first_id         (job_first_id),
+        .job_second_id        (job_second_id),
+        .job_first_present    (job_first_present),
+        .job_second_present   (job_second_present),
+        .job_first_defer      (job_first_defer),
+        .job_second_defer     (job_second_defer),
+        .job_early            (job_early),
+        .idle                 (context_idle[gk]),
+        .candidate_valid      (candidate_valid[gk]),
+        .candidate_defer      (candidate_defer[gk]),
+        .candidate_beat       (candidate_beat[gk]),
+        .candidate_zero       (candidate_zero[gk]),
+        .candidate_header     (candidate_header[gk]),
+        .candidate_taken      (candidate_taken[gk]),
+        .return_valid         (read_data_valid && read_data_tag[3:1] == gk),
+        .return_header        (read_data_tag[0]),
+        .return_data          (read_data),
+        .head_valid           (head_valid[gk]),
+        .head_llr             (head_llr[gk]),
+        .head_desc            (head_desc[gk]),
+        .head_taken           (head_taken[gk]),
+        .release_valid        (release_pending[gk]),
+        .release_done         (release_done[gk]),
+        .release_first_defer  (release_first[gk]),
+        .release_second_defer (release_second_slot[gk]),
+        .release_second       (release_has_second[gk])
+      );
+    end
+  endgenerate
+
+  // Pick one candidate a cycle by rotating priority into the request register
+  reg          request_valid;
+  reg  [4:0]   request_defer;
+  reg  [6:0]   request_beat;
+  reg          request_zero;
+  reg  [3:0]   request_tag;
+  reg  [2:0]   last_pick;
+  reg  [2:0]   pick;
+  reg          pick_valid;
+  reg  [2:0]   rotated;
+  integer k;
+
+  wire         request_free = !request_valid || read_ready;
+
+  always @* begin
+    pick = 3'd0;
+    pick_valid = 1'b0;
+    for (k = 8; k >= 1; k = k - 1) begin
+      rotated = last_pick + k[2:0];
+      if (candidate_valid[rotated]) begin
+        pick = rotated;
+        pick_valid = 1'b1;
+      end
+    end
+    candidate_taken = 8'd0;
+    if (request_free && pick_valid)
+      candidate_taken[pick] = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      last_pick <= 3'd7;
+    end else if (request_free) begin
+      request_valid <= pick_valid;
+      if (pick_valid)
+        last_pick <= pick;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request_free && pick_valid) begin
+      request_defer <= candidate_defer[pick];
+      request_beat <= candidate_beat[pick];
+      request_zero <= candidate_zero[pick];
+      request_tag <= {pick, candidate_header[pick]};
+    end
+  end
+
+  assign read_valid = request_valid;
+  assign read_slot = request_defer;
+  assign read_beat = request_beat;
+  assign read_zero = request_zero;
+  assign read_tag = request_tag;
+
+  // Merge the deferral-slot releases, lowest context first
+  reg  [2:0]   release_pick;
+
+  always @* begin
+    release_pick = 3'd0;
+    for (k = 7; k >= 0; k = k - 1)
+      if (release_pending[k])
+        release_pick = k[2:0];
+    release_done = 8'd0;
+    if (release_ready && |release_pending)
+      release_done[release_pick] = 1'b1;
+  end
+
+  assign release_valid = |release_pending;
+  assign release_first_defer = release_first[release_pick];
+  assign release_second_defer = release_second_slot[release_pick];
+  assign release_second = release_has_second[release_pick];
+
+  // Share each core's load port between its two slots. With both slots
+  // waiting they alternate every cycle, so that a slot whose load buffer is
+  // full never holds up the other one.
+  reg  [3:0]   core_turn;
+  wire [3:0]   core_select;
+
+  genvar gc;
+
+  generate
+    for (gc = 0; gc < 4; gc = gc + 1) begin : g_port
+      wire both = head_valid[2 * gc] && head_valid[2 * gc + 1];
+      wire [2:0] chosen = {gc[1:0], core_select[gc]};
+
+      assign core_select[gc] = both ? core_turn[gc] : head_valid[2 * gc + 1];
+      assign cb_in_valid[gc] = head_valid[chosen];
+      assign cb_in_llr[288 * gc +: 288] = head_llr[chosen];
+      assign cb_in_desc[40 * gc +: 40] = head_desc[chosen];
+      assign head_taken[2 * gc] = !core_select[gc] && head_valid[2 * gc] && cb_in_ready[2 * gc];
+      assign head_taken[2 * gc + 1] = core_select[gc] && head_valid[2 * gc + 1] && cb_in_ready[2 * gc + 1];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_turn <= 4'd0;
+    else
+      core_turn <= ~core_turn;
+  end
+
+  // Register the read-out snoop
+  reg  [3:0]   record_end;
+  reg  [3:0]   record_slot;
+  integer c;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      record_end <= 4'd0;
+      record_slot <= 4'd0;
+    end else begin
+      for (c = 0; c < 4; c = c + 1) begin
+        record_end[c] <= core_out_valid[c] && core_out_ready[c] && core_out_status[24 * c + 12];
+        record_slot[c] <= core_out_status[24 * c + 21];
+      end
+    end
+  end
+
+  // Track core-slot occupancy, freed when the slot's last record has left
+  reg  [7:0]   busy;
+  reg  [1:0]   records [0:7];
+  reg  [3:0]   small_class;
+  integer s;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 8'd0;
+      small_class <= 4'd0;
+      for (s = 0; s < 8; s = s + 1)
+        records[s] <= 2'd0;
+    end else begin
+      for (s = 0; s < 8; s = s + 1) begin
+        if (job_valid && job_target == s[2:0]) begin
+          busy[s] <= 1'b1;
+          records[s] <= job_large ? 2'd1 : {1'b0, job_first_present} + {1'b0, job_second_present};
+        end else if (record_end[s / 2] && record_slot[s / 2] == s[0]) begin
+          records[s] <= records[s] - 2'd1;
+          if (records[s] == 2'd1)
+            busy[s] <= 1'b0;
+        end
+      end
+      if (job_valid)
+        small_class[job_core] <= !job_large;
+    end
+  end
+
+  assign slot_busy = busy;
+  assign core_small = small_class;
+
+`ifndef SYNTHESIS
+  // Check that dispatch only takes a free core slot of the core's class
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(job_valid && busy[job_target]))
+      else $error("dispatch to busy core slot %0d", job_target);
+      assert (!(job_valid && !context_idle[job_target]))
+      else $error("dispatch to core slot %0d while it loads", job_target);
+      assert (!(job_valid && busy[{job_core, !job_slot}] && small_class[job_core] == job_large))
+      else $error("dispatch of the wrong class to core %0d", job_core);
+      for (s = 0; s < 8; s = s + 1)
+        assert (!(record_end[s / 2] && record_slot[s / 2] == s[0] && !busy[s]))
+        else $error("record from free core slot %0d", s);
+    end
+  end
+`endif
+
+endmodule
