@@ -143,7 +143,8 @@ cycle. The two beats are the two halves of the circulant.
   Z/2 lanes. Group 0 holds the even check rows and group 1 the odd ones.
 * Z of 48 or less (the small class): a slot holds a pair of codeblocks of the
   same Z and R, one in each half, which run the same rows in lockstep. Each
-  half has its own iteration cap. Half h feeds group h, with
+  half has its own iteration cap, and the pair runs passes up to the larger
+  cap of its occupied halves. Half h feeds group h, with
   the shift S mod Z over N = Z lanes. A half may be empty. When one codeblock
   of a pair stops, its half stops writing and the other runs on.
 
@@ -185,8 +186,8 @@ stage        work
 6            old C2V expanded, V2C computed and saved in the V2C buffer
 7            min-find update of the group's accumulators
 8            pass finalized: offset, new compressed C2V words
-9            posterior = V2C + new C2V, saturated
-10           write-back register into the bank
+9            posterior = V2C + new C2V, saturated, into the register that
+             drives the bank
 ============ ==============================================================
 
 The shifter rotates N lanes, for any N from 2 to 48, with a left shift by the
@@ -194,9 +195,10 @@ difference and a right shift by N less the difference, each in three steps
 (coarse by 16, medium by 4, fine by 1), and a lane mask that picks one of
 the two, as in section 2.2 of the same paper.
 
-The first write-back of a pass comes exactly 8 cycles after its last read
-(the read is in stage 2 and the write in stage 10), and its write-backs follow
-one a cycle in read order. A beat read on an even
+The first write-back of a pass comes exactly 8 cycles after its last read,
+and its write-backs follow one a cycle in read order. A pass is finalized in
+the cycle in which its last beat enters the accumulators, and the stage-9
+register drives the bank directly. A beat read on an even
 cycle is therefore written on an odd one, and the reverse, so bank 0 is read
 on even cycles and written on odd ones, and bank 1 the other way. No bank sees
 a read and a write in one cycle.
@@ -206,19 +208,22 @@ Three interlocks hold reads, always for two cycles at a time:
 1. A pass starts only when its write-back can begin 8 cycles after its last
    read without meeting the previous pass's write-backs. This matters when a
    short pass follows a long one.
-2. A scoreboard keeps one pending bit for each slot, column and half, set
-   when the half is read and cleared in the cycle of its write-back, also
-   when that write is suppressed. A read of a pending half waits. The
-   scoreboard check and the rotation lookup are made in the same stage on the
-   same registered state, so a read that goes ahead always sees the rotation
-   of the write-back that released it.
+2. A scoreboard keeps one pending bit for each slot and column, since the
+   two halves of a column are always read and written as a pair. The bit is
+   set when the column is read and cleared two cycles before the write edge
+   of its second half, also when that write is suppressed. A read of a
+   pending column waits. The rotation lookup is made in the cycle before the
+   read, after the write-back that released it, so a read that goes ahead
+   always sees that write-back's rotation.
 3. In a slot's first iteration, the first read of each column from 2 upwards
    takes its two beats from the slot's load buffer instead of the banks, and
    waits until they have arrived. Columns 0 and 1 read zeros.
 
 A slot that takes a new codeblock starts its first pass only when the other
-slot is free or has just ended an iteration, so that the two slots run the
-same row one after the other. With equal iteration counts they stay in step,
+slot is free, has just ended an iteration, or has just made the first pass
+of an iteration, so that the two slots run the same row one after the
+other. Without the third case, two codeblocks loaded together would lose a
+whole iteration. With equal iteration counts they stay in step,
 and a pass then follows one of the same degree, or one after a row of a
 higher degree in schedule order, which the generator keeps rare.
 
