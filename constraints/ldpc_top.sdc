@@ -52,9 +52,9 @@ if {$SIGNOFF_MODE eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
   } else {
     # The free scan_en only turns between shift and capture, under the 10 ns
-    # test clock, so it gets ten core cycles there.
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # test clock, so it gets ten cycles of the capturing clock there.
+    set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+    set_multicycle_path -hold -end 9 -from [get_ports scan_en]
   }
 }
 
