@@ -109,3 +109,24 @@ proc check_flow_rules {} {
   }
   puts "check: constraints, macros and supplies are clean"
 }
+
+# Estimate the static drop on both supplies at SS from the placed cells'
+# power, and append it to the stage's figures. Signoff judges the routed
+# design at its typical corner with the workload's activity, so this only
+# shows whether the grid is in reach.
+proc report_ir_estimate {stage file} {
+  set worst 0.0
+  set_pdnsim_net_voltage -net VDD -voltage 0.63
+  set_pdnsim_net_voltage -net VSS -voltage 0
+  foreach net {VDD VSS} {
+    with_output_to_variable report {analyze_power_grid -net $net -corner slow}
+    if {![regexp {Percentage drop\s*:\s*([0-9.eE+-]+)} $report -> percent]} {
+      error "report_ir_estimate: no drop reported for $net"
+    }
+    set worst [expr {max($worst, $percent)}]
+  }
+  puts "$stage: ir_drop_ss_pct [format %.2f $worst]"
+  set channel [open $file a]
+  puts $channel "ir_drop_ss_pct [format %.2f $worst]"
+  close $channel
+}

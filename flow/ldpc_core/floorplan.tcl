@@ -121,7 +121,9 @@ place_edge_pins $out_ports north M5 [expr {$center + 3}] [expr {$die_width - $ma
 
 # Build the power grid
 # M1 and M2 follow the rows, M5 straps cross the macros and join their M4
-# stripes, and M6 straps carry the supply pins.
+# stripes, and M6 straps carry the supply pins. The M5 pitch is 3.24 um
+# because the placed core dropped 1.18% at SS on the kit's 5.4 um pitch and
+# 0.75% on this one, against the 0.9% that the core may use.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -129,7 +131,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

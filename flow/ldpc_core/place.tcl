@@ -31,3 +31,4 @@ write_db $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $results/3_place_paths.txt
 report_figures place $::env(STAGE_OUTPUT).figures
+report_ir_estimate place $::env(STAGE_OUTPUT).figures

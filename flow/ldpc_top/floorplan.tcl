@@ -104,7 +104,9 @@ place_edge_pins $test north M5 [expr {$die_width - 70}] [expr {$die_width - $mar
 
 # Build the power grid
 # M1 and M2 follow the rows, M5 and M6 straps cover the band, and M7 straps
-# cross the whole die and join the cores' M6 supply pins.
+# cross the whole die and join the cores' M6 supply pins. The M5 pitch is
+# 3.24 um because a placed trial top dropped 1.94% at SS on the kit's 5.4 um
+# pitch and 1.15% on this one, against the 1.8% that the top may use.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -112,7 +114,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 3.24 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
