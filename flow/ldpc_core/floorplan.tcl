@@ -21,8 +21,10 @@ puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_
 # A band holds one macro height and a gap of rows, and the north strip needs
 # room for control, the schedule ROMs and the port registers. Height left
 # over is shared among the bands' gaps.
-set macro_height 84.0
-set macro_width 16.72
+set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set memory [[ord::get_db] findMaster fakeram_256x128]
+set macro_height [expr {[$memory getHeight] / $units}]
+set macro_width [expr {[$memory getWidth] / $units}]
 set band_gap 3.24
 set strip_least 30.0
 set height_needed [expr {3 * ($macro_height + $band_gap) + $strip_least}]
