@@ -202,7 +202,8 @@ address name         access reset        fields
 0x00C   IRQ_STATUS   W1C    0            0 NACK, 1 EXPIRED, 2 DROPPED
 0x010   IRQ_ENABLE   RW     0            as IRQ_STATUS
 0x014   TIME         RO                  23:0 time base
-0x020   CNT_ARRIVED  RO     0            codeblocks accepted into a slot
+0x020   CNT_ARRIVED  RO     0            codeblocks that arrived whole and
+                                         were deferred (not those dropped)
 0x024   CNT_ACK      RO     0            records with ack
 0x028   CNT_NACK     RO     0            records without ack
 0x02C   CNT_EXPIRED  RO     0            deadlines passed while deferred or
