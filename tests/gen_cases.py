@@ -133,11 +133,9 @@ class Case:
         _, llrs = model.make_codeblock(z, rows, snr, seed)
         return model.ingress_words(z, rows, llrs, cb_id, limit, deadline)
 
-    def dropped(self, words, arrived=False):
-        """Add words that the decoder must drop, counted once."""
+    def dropped(self, words):
+        """Add words that the decoder must drop: counted as dropped, not as arrived."""
         self.counts["dropped"] += 1
-        if arrived:
-            self.counts["arrived"] += 1
         return self.unit(words)
 
     def discarded(self, words):
@@ -842,10 +840,10 @@ def framing():
     cut[-1]["eop"] = 1
     tail = [dict(word, sop=0, eop=0) for word in words[10:]]
     tail[-1]["eop"] = 1
-    case.send([case.dropped(cut, arrived=True), good(0)])
-    case.send([case.dropped([dict(word) for word in cut], arrived=True), case.discarded(tail), good(1)])
+    case.send([case.dropped(cut), good(0)])
+    case.send([case.dropped([dict(word) for word in cut]), case.discarded(tail), good(1)])
     first_only = [dict(words[0], eop=1)]
-    case.send([case.dropped(first_only, arrived=True), good(2)])
+    case.send([case.dropped(first_only), good(2)])
     case.wait_records()
     case.check_counters()
 
@@ -854,7 +852,7 @@ def framing():
     cb_id = case.take_id()
     words = [dict(word) for word in case.llr_words(16, 5, cb_id, seed=9200)]
     words[-1]["eop"] = 0
-    case.send([case.dropped(words, arrived=True), case.discarded(junk_words(3, 1)), good(3)])
+    case.send([case.dropped(words), case.discarded(junk_words(3, 1)), good(3)])
     case.wait_records()
     case.check_counters()
 
