@@ -1,0 +1,543 @@
+// Retransmission arbiter
+
+module ldpc_arbiter (
+  input             clk,
+  input             rst_n,
+
+  input             arrive_valid,
+  output            arrive_ready,
+  input  [5:0]      arrive_id,
+  input  [23:0]     arrive_deadline,
+  input  [6:0]      arrive_size,
+  input  [5:0]      arrive_rows,
+  input  [3:0]      arrive_limit,
+  output            answer_valid,
+  output            answer_accept,
+  output [4:0]      answer_slot,
+
+  input             abort_valid,
+  output            abort_ready,
+  input  [4:0]      abort_slot,
+
+  input             filled_valid,
+  output            filled_ready,
+  input  [4:0]      filled_slot,
+
+  input             release_valid,
+  output            release_ready,
+  input  [4:0]      release_first_defer,
+  input  [4:0]      release_second_defer,
+  input             release_second,
+
+  input             done_valid,
+  input  [5:0]      done_id,
+  input             done_ack,
+  output            done_expired,
+  output            done_retx,
+
+  output            exp_valid,
+  input             exp_ready,
+  output [5:0]      exp_id,
+
+  output            job_valid,
+  output [1:0]      job_core,
+  output            job_slot,
+  output            job_large,
+  output [6:0]      job_size,
+  output [5:0]      job_rows,
+  output [3:0]      job_first_cap,
+  output [3:0]      job_second_cap,
+  output [5:0]      job_first_id,
+  output [5:0]      job_second_id,
+  output            job_first_present,
+  output            job_second_present,
+  output [4:0]      job_first_defer,
+  output [4:0]      job_second_defer,
+  output            job_early,
+  input  [7:0]      slot_busy,
+  input  [3:0]      core_small,
+
+  input             cfg_dispatch_en,
+  input             cfg_early_term_en,
+  input  [3:0]      cfg_iter_shift,
+
+  output            ev_arrived,
+  output            ev_retx,
+  output            ev_expired,
+
+  output [4:0]      free_slots,
+  output [6:0]      open_count,
+  output [23:0]     time_now
+);
+
+  localparam [2:0] ID_FREE = 3'd0;
+  localparam [2:0] ID_ARRIVING = 3'd1;
+  localparam [2:0] ID_DEFERRED = 3'd2;
+  localparam [2:0] ID_DECODING = 3'd3;
+  localparam [2:0] ID_WAITING = 3'd4;
+
+  localparam [2:0] PICK_IDLE = 3'd0;
+  localparam [2:0] PICK_HEAD = 3'd1;
+  localparam [2:0] PICK_PARTNER = 3'd2;
+  localparam [2:0] PICK_PLACE = 3'd3;
+  localparam [2:0] PICK_CHECK = 3'd4;
+  localparam [2:0] PICK_COMMIT = 3'd5;
+
+  integer i;
+
+  // Time base: ticks of 1,024 cycles
+  reg  [9:0]   tick_count;
+  reg  [23:0]  now;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= 10'd0;
+      now <= 24'd0;
+    end else begin
+      tick_count <= tick_count + 10'd1;
+      if (tick_count == 10'd1023)
+        now <= now + 24'd1;
+    end
+  end
+
+  function passed(input [23:0] deadline, input [23:0] time_base);
+    reg [23:0] remaining;
+    begin
+      remaining = deadline - time_base;
+      passed = remaining[23] || remaining == 24'd0;
+    end
+  endfunction
+
+  // Open-codeblock table, one entry for each id
+  reg  [2:0]   id_state [0:63];
+  reg  [23:0]  id_deadline [0:63];
+  reg  [4:0]   id_slot [0:63];
+  reg  [63:0]  id_retx;
+
+  // Deferral slots
+  reg  [17:0]  slot_used;
+  reg  [17:0]  slot_deferred;
+  reg  [5:0]   slot_owner [0:17];
+  reg  [23:0]  slot_deadline [0:17];
+  reg  [6:0]   slot_size [0:17];
+  reg  [5:0]   slot_rows [0:17];
+  reg  [3:0]   slot_limit [0:17];
+
+  reg  [4:0]   free_count;
+  reg  [6:0]   open_total;
+
+  // Lowest free deferral slot
+  reg  [4:0]   free_slot;
+  reg          free_slot_valid;
+
+  always @* begin
+    free_slot = 5'd0;
+    free_slot_valid = 1'b0;
+    for (i = 17; i >= 0; i = i - 1) begin
+      if (!slot_used[i]) begin
+        free_slot = i[4:0];
+        free_slot_valid = 1'b1;
+      end
+    end
+  end
+
+  // Decode done reads the table in its own cycle
+  assign done_expired = passed(id_deadline[done_id], now);
+  assign done_retx = id_retx[done_id];
+
+  // Expiry scan over the ids
+  reg  [5:0]   scan_id;
+  reg          expiry_pending;
+  reg  [5:0]   expiry_id;
+  wire [2:0]   scan_state = id_state[scan_id];
+  wire         scan_passed = passed(id_deadline[scan_id], now);
+  wire         scan_deferred = scan_state == ID_DEFERRED && scan_passed && !expiry_pending;
+  wire         scan_waiting = scan_state == ID_WAITING && scan_passed;
+
+  // Dispatch pipeline registers
+  reg  [2:0]   pick_state;
+  reg  [17:0]  candidates;
+  reg  [23:0]  remaining [0:17];
+  reg  [4:0]   head;
+  reg          partner_valid;
+  reg  [4:0]   partner;
+  reg          place_valid;
+  reg  [1:0]   place_core;
+  reg          place_slot;
+  reg  [3:0]   first_cap;
+  reg  [3:0]   second_cap;
+  wire         commit_request = pick_state == PICK_COMMIT;
+
+  // One table event a cycle: decode done, abort, filled, release, arrival,
+  // expiry, then the dispatch commit
+  wire         take_done = done_valid;
+  wire         take_abort = !take_done && abort_valid;
+  wire         take_filled = !take_done && !take_abort && filled_valid;
+  wire         take_release = !take_done && !take_abort && !take_filled && release_valid;
+  wire         take_arrive = !take_done && !take_abort && !take_filled && !take_release && arrive_valid;
+  wire         event_busy = take_done || take_abort || take_filled || take_release || take_arrive;
+  wire         take_scan = !event_busy && (scan_deferred || scan_waiting);
+  wire         take_commit = !event_busy && !take_scan && commit_request;
+
+  assign abort_ready = take_abort;
+  assign filled_ready = take_filled;
+  assign release_ready = take_release;
+  assign arrive_ready = take_arrive;
+
+  // Arrival outcome
+  wire [2:0]   arrive_state = id_state[arrive_id];
+  wire         arrive_open = arrive_state == ID_ARRIVING || arrive_state == ID_DEFERRED || arrive_state == ID_DECODING;
+  wire         arrive_accept = !arrive_open && free_slot_valid;
+
+  reg          answer_valid_q;
+  reg          answer_accept_q;
+  reg  [4:0]   answer_slot_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid_q <= 1'b0;
+      answer_accept_q <= 1'b0;
+      answer_slot_q <= 5'd0;
+    end else begin
+      answer_valid_q <= take_arrive;
+      answer_accept_q <= arrive_accept;
+      answer_slot_q <= free_slot;
+    end
+  end
+
+  assign answer_valid = answer_valid_q;
+  assign answer_accept = answer_accept_q;
+  assign answer_slot = answer_slot_q;
+
+  // Commit check: both codeblocks still deferred where they were picked,
+  // neither deadline passed, the core slot still free, dispatch still enabled
+  wire [5:0]   head_id = slot_owner[head];
+  wire [5:0]   partner_id = slot_owner[partner];
+  wire         head_live = slot_deferred[head] && !passed(slot_deadline[head], now);
+  wire         partner_live = !partner_valid || (slot_deferred[partner] && !passed(slot_deadline[partner], now));
+  wire         commit_ok = take_commit && place_valid && head_live && partner_live
+                           && !slot_busy[{place_core, place_slot}] && cfg_dispatch_en;
+
+  // Events and counts
+  reg          ev_arrived_q;
+  reg          ev_retx_q;
+  reg          ev_expired_q;
+
+  wire         open_up = take_arrive && arrive_accept && arrive_state == ID_FREE;
+  wire         done_frees = take_done && (done_ack || done_expired);
+  wire         abort_frees = take_abort;
+  wire         scan_frees = take_scan;
+  wire [6:0]   open_down = {6'd0, done_frees} + {6'd0, abort_frees} + {6'd0, scan_frees};
+
+  wire         slot_taken = take_arrive && arrive_accept;
+  wire [4:0]   slot_given = {4'd0, take_abort}
+                            + {4'd0, take_scan && scan_state == ID_DEFERRED}
+                            + {4'd0, take_release}
+                            + {4'd0, take_release && release_second};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (i = 0; i < 64; i = i + 1)
+        id_state[i] <= ID_FREE;
+      id_retx <= 64'd0;
+      slot_used <= 18'd0;
+      slot_deferred <= 18'd0;
+      free_count <= 5'd18;
+      open_total <= 7'd0;
+      scan_id <= 6'd0;
+      ev_arrived_q <= 1'b0;
+      ev_retx_q <= 1'b0;
+      ev_expired_q <= 1'b0;
+      expiry_pending <= 1'b0;
+      expiry_id <= 6'd0;
+    end else begin
+      ev_arrived_q <= 1'b0;
+      ev_retx_q <= 1'b0;
+      ev_expired_q <= 1'b0;
+
+      // Decode done
+      if (take_done) begin
+        if (done_ack || done_expired) begin
+          id_state[done_id] <= ID_FREE;
+          id_retx[done_id] <= 1'b0;
+        end else begin
+          id_state[done_id] <= ID_WAITING;
+        end
+      end
+
+      // Framing drop after the slot was given
+      if (take_abort) begin
+        id_state[slot_owner[abort_slot]] <= ID_FREE;
+        id_retx[slot_owner[abort_slot]] <= 1'b0;
+        slot_used[abort_slot] <= 1'b0;
+      end
+
+      // Last word written
+      if (take_filled) begin
+        id_state[slot_owner[filled_slot]] <= ID_DEFERRED;
+        slot_deferred[filled_slot] <= 1'b1;
+        ev_arrived_q <= 1'b1;
+        ev_retx_q <= id_retx[slot_owner[filled_slot]];
+      end
+
+      // Deferral slots read out by the dispatcher
+      if (take_release) begin
+        slot_used[release_first_defer] <= 1'b0;
+        if (release_second)
+          slot_used[release_second_defer] <= 1'b0;
+      end
+
+      // First word
+      if (take_arrive && arrive_accept) begin
+        id_state[arrive_id] <= ID_ARRIVING;
+        id_deadline[arrive_id] <= arrive_deadline;
+        id_slot[arrive_id] <= free_slot;
+        id_retx[arrive_id] <= arrive_state == ID_WAITING;
+        slot_used[free_slot] <= 1'b1;
+        slot_owner[free_slot] <= arrive_id;
+        slot_deadline[free_slot] <= arrive_deadline;
+        slot_size[free_slot] <= arrive_size;
+        slot_rows[free_slot] <= arrive_rows;
+        slot_limit[free_slot] <= arrive_limit;
+      end
+
+      // Deadline passed while deferred or waiting
+      if (take_scan) begin
+        id_state[scan_id] <= ID_FREE;
+        id_retx[scan_id] <= 1'b0;
+        ev_expired_q <= 1'b1;
+      end
+      if (take_scan && scan_state == ID_DEFERRED) begin
+        slot_used[id_slot[scan_id]] <= 1'b0;
+        slot_deferred[id_slot[scan_id]] <= 1'b0;
+        expiry_pending <= 1'b1;
+        expiry_id <= scan_id;
+      end
+      else if (exp_ready) begin
+        expiry_pending <= 1'b0;
+      end
+      if (take_scan || !(scan_deferred || scan_waiting))
+        scan_id <= scan_id + 6'd1;
+
+      // Dispatch
+      if (commit_ok) begin
+        id_state[head_id] <= ID_DECODING;
+        slot_deferred[head] <= 1'b0;
+        if (partner_valid) begin
+          id_state[partner_id] <= ID_DECODING;
+          slot_deferred[partner] <= 1'b0;
+        end
+      end
+
+      free_count <= free_count - {4'd0, slot_taken} + slot_given;
+      open_total <= open_total + {6'd0, open_up} - open_down;
+    end
+  end
+
+  assign exp_valid = expiry_pending;
+  assign exp_id = expiry_id;
+  assign ev_arrived = ev_arrived_q;
+  assign ev_retx = ev_retx_q;
+  assign ev_expired = ev_expired_q;
+  assign free_slots = free_count;
+  assign open_count = open_total;
+  assign time_now = now;
+
+  reg  [431:0] remaining_flat;
+
+  always @* begin
+    for (i = 0; i < 18; i = i + 1)
+      remaining_flat[24 * i +: 24] = remaining[i];
+  end
+
+  // Class and placement of the head
+  wire         head_large = slot_size[head] > 7'd48;
+  reg  [17:0]  partner_set;
+  reg          place_found;
+  reg  [1:0]   place_core_next;
+  reg          place_slot_next;
+
+  always @* begin
+    for (i = 0; i < 18; i = i + 1)
+      partner_set[i] = candidates[i] && i[4:0] != head && slot_size[i] == slot_size[head]
+                       && slot_rows[i] == slot_rows[head];
+    place_found = 1'b0;
+    place_core_next = 2'd0;
+    place_slot_next = 1'b0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (!slot_busy[2 * i] && !slot_busy[2 * i + 1]) begin
+        place_found = 1'b1;
+        place_core_next = i[1:0];
+        place_slot_next = 1'b0;
+      end
+    end
+    for (i = 3; i >= 0; i = i - 1) begin
+      if ((slot_busy[2 * i] || slot_busy[2 * i + 1]) && !(slot_busy[2 * i] && slot_busy[2 * i + 1])
+          && core_small[i] == !head_large) begin
+        place_found = 1'b1;
+        place_core_next = i[1:0];
+        place_slot_next = slot_busy[2 * i];
+      end
+    end
+  end
+
+  // Iteration cap: the limit, lowered to remaining >> ITER_SHIFT
+  function [3:0] iteration_cap(input [3:0] limit, input [23:0] left, input [3:0] shift);
+    reg [23:0] allowed;
+    reg [3:0]  base;
+    begin
+      base = limit == 4'd0 ? 4'd1 : limit;
+      allowed = left >> shift;
+      if (allowed == 24'd0)
+        iteration_cap = 4'd1;
+      else if (allowed < {20'd0, base})
+        iteration_cap = allowed[3:0];
+      else
+        iteration_cap = base;
+    end
+  endfunction
+
+  // Search the snapshot twice, for the head and then for its partner
+  reg  [1:0]   search_wait;
+  wire         search_found;
+  wire [4:0]   search_index;
+  wire [17:0]  search_set = pick_state == PICK_PARTNER ? partner_set : candidates;
+
+  ldpc_earliest u_earliest (
+    .clk       (clk),
+    .set       (search_set),
+    .remaining (remaining_flat),
+    .found     (search_found),
+    .index     (search_index)
+  );
+
+  // Dispatch pipeline: snapshot, head, partner, place, check, commit. A pick
+  // runs to its commit or cancel before the next one starts, so that it never
+  // meets a stale copy of its own result.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pick_state <= PICK_IDLE;
+      candidates <= 18'd0;
+      partner_valid <= 1'b0;
+      place_valid <= 1'b0;
+      search_wait <= 2'd0;
+    end else begin
+      search_wait <= search_wait + 2'd1;
+      case (pick_state)
+        PICK_IDLE: begin
+          search_wait <= 2'd0;
+          if (cfg_dispatch_en && |slot_deferred) begin
+            for (i = 0; i < 18; i = i + 1) begin
+              candidates[i] <= slot_deferred[i] && !passed(slot_deadline[i], now);
+              remaining[i] <= slot_deadline[i] - now;
+            end
+            pick_state <= PICK_HEAD;
+          end
+        end
+        PICK_HEAD: begin
+          if (search_wait == 2'd3) begin
+            head <= search_index;
+            pick_state <= search_found ? PICK_PARTNER : PICK_IDLE;
+          end
+        end
+        PICK_PARTNER: begin
+          if (search_wait == 2'd3) begin
+            partner_valid <= !head_large && search_found;
+            partner <= search_index;
+            pick_state <= PICK_PLACE;
+          end
+        end
+        PICK_PLACE: begin
+          place_valid <= place_found;
+          place_core <= place_core_next;
+          place_slot <= place_slot_next;
+          first_cap <= iteration_cap(slot_limit[head], remaining[head], cfg_iter_shift);
+          second_cap <= iteration_cap(slot_limit[partner], remaining[partner], cfg_iter_shift);
+          pick_state <= PICK_CHECK;
+        end
+        PICK_CHECK: begin
+          pick_state <= place_valid ? PICK_COMMIT : PICK_IDLE;
+        end
+        default: begin
+          if (take_commit)
+            pick_state <= PICK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Job to the dispatcher
+  reg          job_valid_q;
+  reg  [1:0]   job_core_q;
+  reg          job_slot_q;
+  reg          job_large_q;
+  reg  [6:0]   job_size_q;
+  reg  [5:0]   job_rows_q;
+  reg  [3:0]   job_first_cap_q;
+  reg  [3:0]   job_second_cap_q;
+  reg  [5:0]   job_first_id_q;
+  reg  [5:0]   job_second_id_q;
+  reg          job_second_present_q;
+  reg  [4:0]   job_first_defer_q;
+  reg  [4:0]   job_second_defer_q;
+  reg          job_early_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      job_valid_q <= 1'b0;
+    else
+      job_valid_q <= commit_ok;
+    if (commit_ok) begin
+      job_core_q <= place_core;
+      job_slot_q <= place_slot;
+      job_large_q <= head_large;
+      job_size_q <= slot_size[head];
+      job_rows_q <= slot_rows[head];
+      job_first_cap_q <= first_cap;
+      job_second_cap_q <= partner_valid ? second_cap : 4'd0;
+      job_first_id_q <= head_id;
+      job_second_id_q <= partner_valid ? partner_id : 6'd0;
+      job_second_present_q <= partner_valid;
+      job_first_defer_q <= head;
+      job_second_defer_q <= partner_valid ? partner : 5'd0;
+      job_early_q <= cfg_early_term_en;
+    end
+  end
+
+  assign job_valid = job_valid_q;
+  assign job_core = job_core_q;
+  assign job_slot = job_slot_q;
+  assign job_large = job_large_q;
+  assign job_size = job_size_q;
+  assign job_rows = job_rows_q;
+  assign job_first_cap = job_first_cap_q;
+  assign job_second_cap = job_second_cap_q;
+  assign job_first_id = job_first_id_q;
+  assign job_second_id = job_second_id_q;
+  assign job_first_present = 1'b1;
+  assign job_second_present = job_second_present_q;
+  assign job_first_defer = job_first_defer_q;
+  assign job_second_defer = job_second_defer_q;
+  assign job_early = job_early_q;
+
+`ifndef SYNTHESIS
+  // Check the table transitions
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take_done && id_state[done_id] != ID_DECODING))
+      else $error("decode done for id %0d that is not decoding", done_id);
+      assert (!(commit_ok && id_state[head_id] != ID_DEFERRED))
+      else $error("dispatch of id %0d that is not deferred", head_id);
+      assert (!(commit_ok && partner_valid && id_state[partner_id] != ID_DEFERRED))
+      else $error("dispatch of id %0d that is not deferred", partner_id);
+      assert (!(take_arrive && arrive_accept && slot_used[free_slot]))
+      else $error("deferral slot %0d allocated twice", free_slot);
+      assert (!(take_filled && id_state[slot_owner[filled_slot]] != ID_ARRIVING))
+      else $error("deferral slot %0d filled for an id that is not arriving", filled_slot);
+      assert (!(take_release && !slot_used[release_first_defer]))
+      else $error("release of free deferral slot %0d", release_first_defer);
+    end
+  end
+`endif
+
+endmodule
