@@ -77,11 +77,12 @@ module ldpc_arbiter (
   localparam [2:0] ID_WAITING = 3'd4;
 
   localparam [2:0] PICK_IDLE = 3'd0;
-  localparam [2:0] PICK_HEAD = 3'd1;
-  localparam [2:0] PICK_PARTNER = 3'd2;
-  localparam [2:0] PICK_PLACE = 3'd3;
-  localparam [2:0] PICK_CHECK = 3'd4;
-  localparam [2:0] PICK_COMMIT = 3'd5;
+  localparam [2:0] PICK_FILTER = 3'd1;
+  localparam [2:0] PICK_HEAD = 3'd2;
+  localparam [2:0] PICK_PARTNER = 3'd3;
+  localparam [2:0] PICK_PLACE = 3'd4;
+  localparam [2:0] PICK_CHECK = 3'd5;
+  localparam [2:0] PICK_COMMIT = 3'd6;
 
   integer i;
 
@@ -411,7 +412,7 @@ module ldpc_arbiter (
     .index     (search_index)
   );
 
-  // Dispatch pipeline: snapshot, head, partner, place, check, commit. A pick
+  // Dispatch pipeline: snapshot, filter, head, partner, place, check, commit. A pick
   // runs to its commit or cancel before the next one starts, so that it never
   // meets a stale copy of its own result.
   always @(posedge clk) begin
@@ -427,12 +428,17 @@ module ldpc_arbiter (
         PICK_IDLE: begin
           search_wait <= 2'd0;
           if (cfg_dispatch_en && |slot_deferred) begin
-            for (i = 0; i < 18; i = i + 1) begin
-              candidates[i] <= slot_deferred[i] && !passed(slot_deadline[i], now);
+            candidates <= slot_deferred;
+            for (i = 0; i < 18; i = i + 1)
               remaining[i] <= slot_deadline[i] - now;
-            end
-            pick_state <= PICK_HEAD;
+            pick_state <= PICK_FILTER;
           end
+        end
+        PICK_FILTER: begin
+          for (i = 0; i < 18; i = i + 1)
+            candidates[i] <= candidates[i] && !remaining[i][23] && remaining[i] != 24'd0;
+          search_wait <= 2'd0;
+          pick_state <= PICK_HEAD;
         end
         PICK_HEAD: begin
           if (search_wait == 2'd3) begin
