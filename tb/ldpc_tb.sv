@@ -908,14 +908,24 @@ module ldpc_tb;
     end
   endtask
 
-  // One trial of a W1C write against a new event of the same bit
+  // One trial of a W1C write against a new event of the same bit. The write
+  // starts 12 core cycles into the trial and the word that causes the event
+  // is queued after a given number of cycles, so that a sweep of trials moves
+  // the event across the write.
   task automatic w1c_race(input int offset, input int unit, input logic [31:0] mask);
     logic [31:0] value;
     irq_seen = 1'b0;
-    send_queue.push_back(unit);
+    fork
+      begin
+        repeat (offset) @(posedge clk_core);
+        send_queue.push_back(unit);
+      end
+      begin
+        repeat (12) @(posedge clk_core);
+        axi_write(12'h00C, mask, 4'hF, 0, 0, 0);
+      end
+    join
     wait_sent(AXI_TIMEOUT);
-    repeat (offset) @(posedge clk_ctrl);
-    axi_write(12'h00C, mask, 4'hF, 0, 0, 0);
     repeat (64) @(posedge clk_ctrl);
     axi_read(12'h00C, 0, value);
     $display("bench: W1C trial at offset %0d: irq seen %0d, IRQ_STATUS %h", offset, irq_seen, value);

@@ -550,6 +550,7 @@ def harq():
     # cannot be collected before its deadline.
     case.note("NACK after its deadline")
     case.egress(3)
+    case.busy.add(16)
     fillers = [case.codeblock(3, 4, seed=5400 + n, snr=6.0, limit=4, quiet=True)[0] for n in range(36)]
     case.send(fillers)
     case.wait_sent()
@@ -745,7 +746,7 @@ def axi():
     # W1C writes swept across a new DROPPED event
     case.note("W1C against a DROPPED event")
     case.write(IRQ_ENABLE, IRQ_DROPPED)
-    for offset in range(16):
+    for offset in range(24):
         case.write(IRQ_STATUS, 0x7)
         case.read(IRQ_STATUS, 0, 0x7)
         drop = case.dropped(single_word(model.descriptor(97, 8, 41, 4, FAR)))
