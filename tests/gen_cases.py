@@ -194,6 +194,7 @@ class Case:
         self.command(EXPECT_IRQ, b=level)
 
     def check_counters(self):
+        self.command(CHECK_TIME)
         for address, key in ((CNT_ARRIVED, "arrived"), (CNT_ACK, "ack"), (CNT_NACK, "nack"),
                              (CNT_EXPIRED, "expired"), (CNT_DROPPED, "dropped"), (CNT_RETX, "retx")):
             self.read(address, self.counts[key])
@@ -491,14 +492,21 @@ def harq():
     case.check_idle()
 
     # expiry while deferred: dispatch held, a deadline of two ticks
+    # The deadline passes when remaining reaches 0, at the start of the second
+    # tick: CNT_EXPIRED must not move 160 cycles before it and must have moved
+    # 400 cycles after it.
     case.note("expiry while deferred")
     case.write(CONTROL, control(dispatch=0))
     case.ticks(1)
     held = case.unit(case.llr_words(16, 4, 12, seed=5020, deadline=2), model.expiry_record(12), 0)
-    case.expiry(12)
     case.send([held])
     case.wait_sent()
-    case.ticks(3)
+    case.ticks(1)
+    case.cycles(1024 - 160)
+    case.read(CNT_EXPIRED, case.counts["expired"])
+    case.expiry(12)
+    case.cycles(160 + 400)
+    case.read(CNT_EXPIRED, case.counts["expired"])
     case.wait_records()
     case.write(CONTROL, control())
     case.read(IRQ_STATUS, IRQ_NACK | IRQ_DROPPED | IRQ_EXPIRED)
