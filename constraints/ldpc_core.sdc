@@ -44,6 +44,13 @@ if {$SIGNOFF_MODE eq "shift"} {
     # test clock, so it gets ten cycles of the capturing clock there.
     set_multicycle_path -setup -end 10 -from [get_ports scan_en]
     set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+    # Scan data shift under the same clock, so paths into scan inputs get
+    # ten cycles too and only their hold is held to the functional clock.
+    set scan_data [get_pins -quiet {*/SI}]
+    if {[llength $scan_data]} {
+      set_multicycle_path -setup -end 10 -to $scan_data
+      set_multicycle_path -hold -end 9 -to $scan_data
+    }
   }
 }
 

@@ -55,6 +55,13 @@ if {$SIGNOFF_MODE eq "shift"} {
     # test clock, so it gets ten cycles of the capturing clock there.
     set_multicycle_path -setup -end 10 -from [get_ports scan_en]
     set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+    # Scan data shift under the same clock, so paths into scan inputs get
+    # ten cycles too and only their hold is held to the functional clock.
+    set scan_data [get_pins -quiet {*/SI u_core*/scan_in*}]
+    if {[llength $scan_data]} {
+      set_multicycle_path -setup -end 10 -to $scan_data
+      set_multicycle_path -hold -end 9 -to $scan_data
+    }
   }
 }
 
@@ -81,12 +88,19 @@ set egress_out [get_ports {egr_valid egr_data[*] egr_sop egr_eop egr_status[*]}]
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $egress_out
 set_output_delay {*}$core_outside -min 0 $egress_out
 
-# Budget the reset and scan ports
-# The reset is registered once in the top and needs no more than the
-# ingress budget. Scan ports shift at 10 ns and are given the same share.
-set core_misc_in [get_ports {rst_core_n scan_in[*] scan_en}]
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_misc_in
-set_input_delay {*}$core_outside -min 0 $core_misc_in
+# Budget the reset port
+# ing_ready and egr_valid fall with rst_core_n in the same cycle, so the
+# reset passes a gate to both outputs. It comes from the reset synchronizer
+# beside the decoder and is given 30%, which leaves that gate and the wire
+# between the neighbouring pins 20% with the output budgets.
+set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+
+# Budget the scan ports
+# They shift at 10 ns and get the ingress share.
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
