@@ -50,7 +50,7 @@ if {$level eq "ldpc_core"} {
   set utilization_range {30 90}
   set keepout 4.32
   set port_groups {
-    {ing_valid ing_ready ing_sop ing_eop ing_desc ing_llr}
+    {ing_llr ing_desc ing_sop ing_eop ing_valid ing_ready}
     {clk_core rst_core_n}
     {egr_valid egr_ready egr_sop egr_eop egr_status egr_data}
     {clk_ctrl rst_ctrl_n irq s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready
@@ -64,6 +64,8 @@ set memories [lmap inst [$block getInsts] {
   expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 
 # Check utilization
+# The core area is the box around the rows and the blocks, since the rows
+# stop at the blocks.
 if {"utilization" in $rules} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -71,8 +73,13 @@ if {"utilization" in $rules} {
     if {[$master isFiller]} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
-  set core [$block getCoreArea]
-  set percent [expr {100.0 * $area / ([$core dx] * [$core dy])}]
+  set boxes [concat [lmap row [$block getRows] {$row getBBox}] \
+               [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set percent [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
   lassign $utilization_range least most
   if {$percent < $least || $percent > $most} {
     fail utilization "[format %.1f $percent]% lies outside $least% to $most%"
@@ -233,7 +240,7 @@ proc scan_links {net chain} {
       lappend links [list flop $inst]
     } elseif {$master eq "ldpc_core" && $pin eq "scan_in\[$chain\]"} {
       lappend links [list core $inst]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend links {*}[scan_links [$output getNet] $chain]

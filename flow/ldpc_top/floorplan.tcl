@@ -80,11 +80,11 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x [expr {$channel / 2}] -halo_width_y 2.16
 
 # Place the ports along the north edge
-# Ingress, egress and AXI4-Lite lie west to east above their units. The
-# core clock and reset lie between ingress and egress, and the scan ports
-# at the east end.
-set ingress [concat [port_bits ing_valid] [port_bits ing_ready] [port_bits ing_sop] [port_bits ing_eop] \
-               [port_bits ing_desc] [port_bits ing_llr]]
+# Ingress, egress and AXI4-Lite lie west to east above their units, and the
+# scan ports at the east end. The core reset lies between ing_ready and
+# egr_valid, which it gates in the same cycle.
+set ingress [concat [port_bits ing_llr] [port_bits ing_desc] [port_bits ing_sop] [port_bits ing_eop] \
+               [port_bits ing_valid] [port_bits ing_ready]]
 set middle [list clk_core rst_core_n]
 set egress [concat [port_bits egr_valid] [port_bits egr_ready] [port_bits egr_sop] [port_bits egr_eop] \
               [port_bits egr_status] [port_bits egr_data]]
@@ -94,7 +94,7 @@ foreach name {awvalid awready awaddr wvalid wready wdata wstrb bvalid bready bre
   set control [concat $control [port_bits s_axi_$name]]
 }
 set test [concat [port_bits scan_en] [port_bits test_mode] [port_bits scan_in] [port_bits scan_out]]
-set egress_start [expr {$collector_x - 40}]
+set egress_start [expr {$deferral_end + 6}]
 set egress_stop [expr {$collector_x + 2 * $memory_width + $pin_channel + 40}]
 place_edge_pins $ingress north M5 [expr {$margin + 2}] [expr {$deferral_end - 4}]
 place_edge_pins $middle north M5 [expr {$deferral_end}] [expr {$deferral_end + 2}]
