@@ -383,6 +383,15 @@ def rows():
     case.send(burst)
     case.wait_records()
 
+    # every lifting size once, few rows, back to back
+    case.note("every lifting size")
+    sweep = []
+    for n, z in enumerate(model.LIFTING_SIZES):
+        r = (4, 5, 6, 7, 9, 11, 13, 16)[n % 8]
+        sweep.append(case.codeblock(z, r, seed=3300 + n, snr=5.0, limit=8, quiet=True)[0])
+    case.send(sweep)
+    case.wait_records()
+
     # five and twenty rows
     case.note("R 5 and 20")
     more = [case.codeblock(z, r, seed=3200 + n, snr=4.0 if r == 5 else 0.0, limit=10)[0]
