@@ -10,6 +10,7 @@ module ldpc_tb;
   localparam int CMDS_MAX = 4096;
   localparam int NOTES_MAX = 512;
   localparam int ERRORS_MAX = 20;
+  localparam int INSIDE_STALL_LIMIT = 32;
 
   // Command codes, shared with tests/gen_cases.py
   localparam int OP_END = 'h00;
@@ -218,6 +219,8 @@ module ldpc_tb;
   logic [31:0] ingress_random = 32'h1234_5678;
   int stall_limit = 0;
   int stall_count = 0;
+  int longest_first_stall = 0;
+  int longest_inside_stall = 0;
   int units_sent = 0;
 
   // Expectations: one queue of unit numbers for each codeblock id
@@ -281,11 +284,18 @@ module ldpc_tb;
       end
     end
 
-    // Stall watch
-    if (ing_valid && !ing_ready && rst_core_n && stall_limit > 0) begin
+    // Stall watch: any word under a set limit, and words after the first
+    // always under the limit for a codeblock in progress
+    if (ing_valid && !ing_ready && rst_core_n) begin
       stall_count++;
-      if (stall_count == stall_limit)
+      if (stall_limit > 0 && stall_count == stall_limit)
         fail($sformatf("ing_ready held low for %0d cycles on unit %0d word %0d", stall_limit, current_unit, word_index));
+      if (!ing_sop && stall_count == INSIDE_STALL_LIMIT)
+        fail($sformatf("ing_ready held low for %0d cycles inside a codeblock, unit %0d word %0d", INSIDE_STALL_LIMIT, current_unit, word_index));
+      if (ing_sop && stall_count > longest_first_stall)
+        longest_first_stall = stall_count;
+      if (!ing_sop && stall_count > longest_inside_stall)
+        longest_inside_stall = stall_count;
     end else begin
       stall_count = 0;
     end
@@ -1071,6 +1081,7 @@ module ldpc_tb;
     wait_core(256);
     if (outstanding > 0 || record_unit >= 0)
       fail($sformatf("test ended with records still expected for ids%s", pending_ids()));
+    $display("bench: longest ing_ready stall %0d cycles on a first word, %0d inside a codeblock", longest_first_stall, longest_inside_stall);
     $display("bench: %0d records checked, %0d units sent, %0d errors", records_done, units_sent, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -199,6 +199,9 @@ class Case:
                              (CNT_EXPIRED, "expired"), (CNT_DROPPED, "dropped"), (CNT_RETX, "retx")):
             self.read(address, self.counts[key])
 
+    def status(self, free, open_ids, busy):
+        self.read(STATUS, free | open_ids << 8 | busy << 16, STATUS_MASK)
+
     def check_idle(self, open_ids=None):
         """STATUS once every codeblock is out: all slots free, no core busy."""
         if open_ids is None:
@@ -510,6 +513,7 @@ def harq():
     held = case.unit(case.llr_words(16, 4, 12, seed=5020, deadline=2), model.expiry_record(12), 0)
     case.send([held])
     case.wait_sent()
+    case.status(DEFERRAL_SLOTS - 1, len(case.waiting) + 1, 0)
     case.ticks(1)
     case.cycles(1024 - 160)
     case.read(CNT_EXPIRED, case.counts["expired"])
@@ -619,11 +623,14 @@ def backpressure():
     long_runs = [case.codeblock(96, 42, seed=6200 + n, snr=2.0, corrupt=1500, limit=8)[0] for n in range(6)]
     case.send(long_runs)
     case.wait_sent()
-    case.cycles(400)
+    # a load can last through the first iteration, so give the last one time
+    case.cycles(2500)
+    case.status(DEFERRAL_SLOTS, len(case.waiting), 0x3F)
     case.write(CONTROL, control(dispatch=0))
     loading = [case.codeblock(96, 42, seed=6300 + n, snr=0.0, limit=4)[0] for n in range(2)]
     case.send(loading)
     case.wait_sent()
+    case.status(DEFERRAL_SLOTS - 2, len(case.waiting) + 2, 0x3F)
     burst = [case.codeblock(8, 4, seed=6400 + n, snr=5.0, limit=4, quiet=True)[0] for n in range(16)]
     case.command(STALL_LIMIT, b=32)
     case.write(CONTROL, control())
