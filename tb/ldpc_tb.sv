@@ -35,6 +35,7 @@ module ldpc_tb;
   localparam int OP_CHECK_TIME = 'h13;
   localparam int OP_WAIT_TICKS = 'h14;
   localparam int OP_AXI_RW = 'h15;
+  localparam int OP_ORDER = 'h16;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -396,6 +397,7 @@ module ldpc_tb;
   longint measured_bits = 0;
   int measured_records = 0;
   bit quiet_records = 1'b0;
+  longint unit_done [UNITS_MAX];
 
   // Previous-edge samples for the hold rule
   logic past_rst_core_n = 1'b0;
@@ -494,6 +496,7 @@ module ldpc_tb;
               measured_records++;
             end
             last_eop_cycle = cycle;
+            unit_done[record_unit] = cycle;
             record_unit = -1;
             outstanding--;
             records_done++;
@@ -1039,6 +1042,11 @@ module ldpc_tb;
             @(posedge clk_core);
         end
         OP_AXI_RW: axi_read_write(a[11:0], b, c, d);
+        OP_ORDER: begin
+          if (unit_done[b] == 0 || unit_done[c] == 0 || unit_done[b] > unit_done[c])
+            fail($sformatf("record of unit %0d (cycle %0d) should leave before that of unit %0d (cycle %0d)",
+              b, unit_done[b], c, unit_done[c]));
+        end
         default: fail($sformatf("unknown command %h at line %0d of the case", op, index));
       endcase
     end
@@ -1057,6 +1065,8 @@ module ldpc_tb;
     prefix = {"tests/cases/", test_name};
     for (int index = 0; index < CMDS_MAX; index++)
       cmd_mem[index] = '0;
+    for (int index = 0; index < UNITS_MAX; index++)
+      unit_done[index] = 0;
     $readmemh({prefix, "_words.hex"}, word_mem);
     $readmemh({prefix, "_units.hex"}, unit_mem);
     $readmemh({prefix, "_beats.hex"}, beat_mem);

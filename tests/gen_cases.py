@@ -34,6 +34,7 @@ W1C_RACE = 0x12
 CHECK_TIME = 0x13
 WAIT_TICKS = 0x14
 AXI_RW = 0x15
+ORDER = 0x16
 
 # Registers
 ID = 0x000
@@ -354,6 +355,37 @@ def small():
         singles.append(case.codeblock(z, rows, seed=2400 + n, snr=1.0, limit=8)[0])
     case.send(singles)
     case.wait_records()
+
+    # pairs form only from equal Z and R, and each half keeps its own cap
+    case.note("pairs of equal Z and R only")
+    case.write(CONTROL, control(dispatch=0, early=0))
+    mixed_pairs = [case.codeblock(z, r, seed=2700 + n, snr=-1.0, limit=limit, early_term=False)[0]
+                   for n, (z, r, limit) in enumerate(((24, 8, 3), (24, 6, 5), (20, 8, 7), (24, 8, 9),
+                                                      (20, 8, 2), (24, 6, 4), (40, 5, 6)))]
+    case.send(mixed_pairs)
+    case.wait_sent()
+    case.write(CONTROL, control(early=0))
+    case.wait_records()
+    case.write(CONTROL, control())
+
+    # Earliest deadline first: eight decodes of staggered length free one
+    # slot at a time, about two iterations apart, and the three held
+    # codeblocks must take them in deadline order.
+    case.note("earliest deadline first")
+    case.write(CONTROL, control(dispatch=0, early=0))
+    blockers = [case.codeblock(96, 42, seed=2800 + n, snr=0.0, limit=limit, early_term=False, deadline=500,
+                               quiet=True)[0]
+                for n, limit in enumerate((1, 3, 5, 7, 9, 11, 13, 15))]
+    late, early_one, middle = [case.codeblock(96, 8, seed=2900 + n, snr=1.0, limit=1, early_term=False,
+                                              deadline=deadline)[0]
+                               for n, deadline in enumerate((3000, 1000, 2000))]
+    case.send(blockers + [late, early_one, middle])
+    case.wait_sent()
+    case.write(CONTROL, control(early=0))
+    case.wait_records()
+    case.write(CONTROL, control())
+    case.command(ORDER, b=early_one, c=middle)
+    case.command(ORDER, b=middle, c=late)
 
     # a small head waits for an empty core behind eight large ones
     case.note("small head behind large ones")
