@@ -1,0 +1,52 @@
+# Sardonyx-LDPC build
+
+SHELL := /bin/bash
+BUILD ?= build
+VENV = $(BUILD)/venv
+PYTHON = $(VENV)/bin/python
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: venv roms cases model-test ci ci-signoff-core ci-signoff-top early-core early-top
+
+# Python environment of the generators and the model
+$(VENV)/requirements.txt: scripts/requirements.txt
+	python3 -m venv $(VENV)
+	$(PYTHON) -m pip install --quiet --disable-pip-version-check -r $<
+	cp $< $@
+
+venv: $(VENV)/requirements.txt
+
+# Write the generated files again
+roms: venv
+	$(PYTHON) scripts/gen_schedule.py --no-report
+	$(PYTHON) scripts/gen_crc_tables.py
+
+cases: venv
+	$(PYTHON) tests/gen_cases.py
+
+# Check the model, the schedule and the generated ROMs
+model-test: venv
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Run the sign-off groups that every landing must pass
+ci-signoff-core:
+	signoff run signoff/ldpc_core.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_core
+
+ci-signoff-top:
+	signoff run signoff/ldpc_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
+
+CI_GROUPS ?= lock,design,bench
+
+# Hold each level's constraints to its limits before routing
+early-core: $(BUILD)/ldpc_core/3_place.odb
+	signoff run signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/3_place.def --out $(BUILD)/signoff/early_core
+
+early-top: $(BUILD)/ldpc_top/1_synth.v
+	signoff run signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/1_synth.v --out $(BUILD)/signoff/early_top
+
+# Run every check of a landing, counting passes and failures
+ci:
+	bash scripts/run_ci.sh
