@@ -204,9 +204,7 @@ module ldpc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Ingress driver and rst_core_n
-  // ---------------------------------------------------------------------------
 
   int send_queue [$];
   int current_unit = -1;
@@ -352,9 +350,7 @@ module ldpc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Egress ready and record checker
-  // ---------------------------------------------------------------------------
 
   int egress_mode = 0;
   int egress_p1 = 0;
@@ -514,9 +510,7 @@ module ldpc_tb;
     past_egr_status <= egr_status;
   end
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite master and its checks
-  // ---------------------------------------------------------------------------
 
   logic past_rst_ctrl_n = 1'b0;
   logic past_bvalid = 1'b0;
@@ -788,9 +782,7 @@ module ldpc_tb;
     $display("bench: read and write of %h together, read at edge %0d, write at edge %0d, read %h", address, read_edge, write_edge, value);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Command interpreter
-  // ---------------------------------------------------------------------------
 
   task automatic wait_core(input int count);
     repeat (count) @(posedge clk_core);
@@ -1052,9 +1044,7 @@ module ldpc_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main sequence
-  // ---------------------------------------------------------------------------
 
   // Run once: the block ends in $finish, and it is an always block so that
   // its tasks may drive the ports with nonblocking assignments.
@@ -1074,7 +1064,7 @@ module ldpc_tb;
     $readmemh({prefix, "_notes.hex"}, note_mem);
     $display("bench: test %s, clk_core period %f ns", test_name, period_ns);
 
-    // Hold both resets, then release them on a common edge
+    // Hold both resets for 16 core cycles, then release them
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     repeat (16) @(posedge clk_core);
