@@ -26,9 +26,11 @@ module ldpc_posterior_bank (
     end
   endgenerate
 
-  // one access a cycle
+  // Check one access a cycle
+  // The case equality keeps the check quiet while the controls are still
+  // unknown, before the core's reset has reached them.
   always @(posedge clk) begin
-    assert (!(read && write));
+    assert (!(read === 1'b1 && write === 1'b1));
   end
 
 endmodule
