@@ -3,6 +3,9 @@
 source flow/ldpc_core/setup.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# Take out the buffer trees of synthesis, which repair builds anew by place
+remove_buffers
+
 # Place once to learn where the scan flops lie
 global_placement -density 0.62 -skip_nesterov_place
 stitch_scan_chains 8
