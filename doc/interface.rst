@@ -85,7 +85,8 @@ ing_sop while no codeblock is open is discarded too.
 
 ing_ready is low while rst_core_n is asserted. It is also low on a first word
 while all 18 deferral slots are in use, and then rises when a slot is freed.
-Within a codeblock the decoder may lower ing_ready for a few cycles.
+Within a codeblock the decoder may lower ing_ready, for at most 32 cycles in
+a row.
 
 Time base and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +166,7 @@ deadline passes              arriving,      no change; checked again when
 
 A retransmission is decoded afresh from its own LLRs. A retransmission that
 meets its first attempt still decoding is a duplicate, and is dropped. With
-all 64 ids open, every new arrival is a duplicate.
+all 64 ids open, every arrival for an id that is not waiting is a duplicate.
 
 Dispatch
 ~~~~~~~~
@@ -186,8 +187,9 @@ Registers
 ---------
 
 The register file is on clk_ctrl. Registers are 32 bits wide at word
-addresses. Reads of other addresses return 0, writes to them are ignored, and
-every response is OKAY. Counters count in clk_core, are cleared by
+addresses, and address bits 1:0 are ignored. Reads of other addresses return
+0, writes to them are ignored, and every response is OKAY. Bits that no field
+uses read 0. Counters count in clk_core, are cleared by
 rst_core_n, and wrap.
 
 ======= ============ ====== ============ =========================================
@@ -205,7 +207,7 @@ address name         access reset        fields
 0x020   CNT_ARRIVED  RO     0            codeblocks that arrived whole and
                                          were deferred (not those dropped)
 0x024   CNT_ACK      RO     0            records with ack
-0x028   CNT_NACK     RO     0            records without ack
+0x028   CNT_NACK     RO     0            decoded records without ack
 0x02C   CNT_EXPIRED  RO     0            deadlines passed while deferred or
                                          waiting
 0x030   CNT_DROPPED  RO     0            dropped codeblocks
@@ -230,7 +232,8 @@ asserted. The register file and irq keep their state, and
 AXI4-Lite accesses go on; counters read 0.
 
 rst_ctrl_n alone resets the register file: CONTROL and the interrupt
-registers return to their reset values and irq goes low. s_axi_awready,
+registers return to their reset values and irq goes low. The counters, which
+count in clk_core, keep their values. s_axi_awready,
 s_axi_wready and s_axi_arready are low and no response is given while it is
 asserted. The codeblock path runs on, using the reset value of CONTROL.
 
