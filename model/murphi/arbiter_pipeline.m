@@ -5,11 +5,6 @@ const
   NSLOT: 2;
   NCORE: 1;
   NCORE_SLOT: 2;
-
-  -- Allow one load at a time, so that the limit binds with two core slots
-  -- as the limit of two does with eight.
-  LOAD_MAX: 1;
-
   NDEADLINE: 2;
   NTAG: 2;
 
@@ -21,10 +16,12 @@ type
   half_t: 0..1;
   deadline_t: 0..NDEADLINE-1;
   tag_t: 0..NTAG-1;
-  load_t: 0..NCORE*NCORE_SLOT;
 
   state_t: enum { FREE, ARRIVING, DEFERRED, DECODING, WAITING };
   class_t: enum { LARGE, SMALL };
+
+  -- two small shapes stand for two pairs of Z and R
+  shape_t: enum { SHAPE_LARGE, SHAPE_SMALL_A, SHAPE_SMALL_B };
 
   entry_t: record
     state: state_t;
@@ -44,7 +41,7 @@ type
     ready: boolean;
     owner: id_t;
     deadline: deadline_t;
-    cls: class_t;
+    shape: shape_t;
     data: attempt_t;
   end;
 
@@ -74,7 +71,7 @@ type
     head: id_t;
     head_slot: slot_t;
     head_tag: tag_t;
-    cls: class_t;
+    shape: shape_t;
     partner_valid: boolean;
     partner: id_t;
     partner_slot: slot_t;
@@ -83,7 +80,7 @@ type
     core_slot: core_slot_t;
   end;
 
-  ing_state_t: enum { ING_IDLE, ING_OPEN, ING_DISCARD };
+  ing_state_t: enum { ING_IDLE, ING_OPEN };
   ing_req_t: enum { REQ_NONE, REQ_FIRST, REQ_LAST, REQ_DROP };
 
   done_req_t: record
@@ -99,7 +96,6 @@ var
   entry: array [id_t] of entry_t;
   deferral: array [slot_t] of deferral_t;
   core: array [core_t] of core_rec_t;
-  loading: load_t;
   stage2: pick_t;
   stage3: pick_t;
 
@@ -107,7 +103,7 @@ var
   ing_id: id_t;
   ing_req: ing_req_t;
   req_id: id_t;
-  req_cls: class_t;
+  req_shape: shape_t;
   req_deadline: deadline_t;
 
   done_req: done_req_t;
@@ -124,18 +120,12 @@ begin
   return forall k: core_slot_t do core[c].slot[k].phase = IDLE endforall;
 end;
 
-function loads_in_flight(): load_t;
-var n: load_t;
+function class_of(shape: shape_t): class_t;
 begin
-  n := 0;
-  for c: core_t do
-    for k: core_slot_t do
-      if core[c].slot[k].phase = LOADING then
-        n := n + 1;
-      endif;
-    endfor;
-  endfor;
-  return n;
+  if shape = SHAPE_LARGE then
+    return LARGE;
+  endif;
+  return SMALL;
 end;
 
 function free_slot_exists(): boolean;
@@ -186,7 +176,7 @@ begin
   deferral[s].ready := false;
   undefine deferral[s].owner;
   undefine deferral[s].deadline;
-  undefine deferral[s].cls;
+  undefine deferral[s].shape;
   undefine deferral[s].data;
 end;
 
@@ -213,6 +203,16 @@ begin
   undefine owed_retx[i];
 end;
 
+-- expiry record holds only the id and the expired bit
+procedure make_expiry_record(i: id_t; tag: tag_t);
+begin
+  assert owes[i] "record for an attempt that owes none";
+  assert owed_tag[i] = tag "record for another attempt";
+  owes[i] := false;
+  undefine owed_tag[i];
+  undefine owed_retx[i];
+end;
+
 -- ingress event
 procedure do_ingress();
 var s: slot_t;
@@ -233,16 +233,14 @@ begin
       deferral[s].ready := false;
       deferral[s].owner := i;
       deferral[s].deadline := req_deadline;
-      deferral[s].cls := req_cls;
+      deferral[s].shape := req_shape;
       deferral[s].data.id := i;
       deferral[s].data.tag := entry[i].tag;
       ing_state := ING_OPEN;
       ing_id := i;
-    else
-      ing_state := ING_DISCARD;
     endif;
     undefine req_id;
-    undefine req_cls;
+    undefine req_shape;
     undefine req_deadline;
   case REQ_LAST:
     i := ing_id;
@@ -307,19 +305,32 @@ end;
 -- expiry scan event
 procedure do_scan(i: id_t);
 begin
-  if entry[i].state = DEFERRED & entry[i].passed then
-    make_record(i, entry[i].tag);
+  if entry[i].state = DEFERRED then
+    make_expiry_record(i, entry[i].tag);
     release_slot(entry[i].slot, i);
     clear_entry(i);
-  elsif entry[i].state = WAITING & entry[i].passed then
+  else
     clear_entry(i);
   endif;
 end;
 
--- stage 3 validity of one id
+-- commit check of one picked codeblock
 function still_deferred(i: id_t; s: slot_t): boolean;
 begin
-  return entry[i].state = DEFERRED & entry[i].slot = s & !entry[i].passed;
+  return deferral[s].busy & deferral[s].ready & deferral[s].owner = i
+       & !entry[i].passed;
+end;
+
+-- pick that holds a deferral slot
+function holds(p: pick_t; s: slot_t): boolean;
+begin
+  return p.valid & (p.head_slot = s | (p.partner_valid & p.partner_slot = s));
+end;
+
+-- scan finds a deadline passed
+function scan_has_work(i: id_t): boolean;
+begin
+  return (entry[i].state = DEFERRED | entry[i].state = WAITING) & entry[i].passed;
 end;
 
 startstate
@@ -336,7 +347,7 @@ begin
     deferral[s].ready := false;
     undefine deferral[s].owner;
     undefine deferral[s].deadline;
-    undefine deferral[s].cls;
+    undefine deferral[s].shape;
     undefine deferral[s].data;
   endfor;
   for c: core_t do
@@ -349,14 +360,13 @@ begin
       load_req[c][k] := false;
     endfor;
   endfor;
-  loading := 0;
   clear_pick(stage2);
   clear_pick(stage3);
   ing_state := ING_IDLE;
   undefine ing_id;
   ing_req := REQ_NONE;
   undefine req_id;
-  undefine req_cls;
+  undefine req_shape;
   undefine req_deadline;
   undefine done_req;
   done_req.valid := false;
@@ -364,14 +374,14 @@ end;
 
 -- environment: ingress words that reach the table
 
-ruleset i: id_t; cls: class_t; d: deadline_t do
+ruleset i: id_t; shape: shape_t; d: deadline_t do
   rule "ingress first word"
     ing_state = ING_IDLE & ing_req = REQ_NONE
   ==>
   begin
     ing_req := REQ_FIRST;
     req_id := i;
-    req_cls := cls;
+    req_shape := shape;
     req_deadline := d;
   endrule;
 endruleset;
@@ -388,13 +398,6 @@ rule "ingress framing error"
 ==>
 begin
   ing_req := REQ_DROP;
-end;
-
-rule "ingress duplicate ends"
-  ing_state = ING_DISCARD
-==>
-begin
-  ing_state := ING_IDLE;
 end;
 
 -- environment: time
@@ -452,8 +455,9 @@ ruleset scan_id: id_t do
     true
   ==>
   var ev: event_t;
-      commit_head: boolean;
-      commit_partner: boolean;
+      written: slot_t;
+      slot_written: boolean;
+      commit: boolean;
       next_stage3: pick_t;
       next_stage2: pick_t;
       found: boolean;
@@ -463,51 +467,69 @@ ruleset scan_id: id_t do
       have_head: boolean;
       have_partner: boolean;
       partner_choice: slot_t;
-      loads_done: load_t;
   begin
     -- arbitrate the table port
-    if ing_req != REQ_NONE & (ing_req != REQ_FIRST | free_slot_exists()) then
-      ev := EV_INGRESS;
-    elsif done_req.valid then
+    if done_req.valid then
       ev := EV_DONE;
+    elsif ing_req != REQ_NONE & (ing_req != REQ_FIRST | free_slot_exists()) then
+      ev := EV_INGRESS;
+    elsif scan_has_work(scan_id) then
+      ev := EV_SCAN;
     elsif stage3.valid then
       ev := EV_COMMIT;
     else
-      ev := EV_SCAN;
+      ev := EV_NONE;
     endif;
 
-    -- stage 3 decision from the table as it stands
-    commit_head := false;
-    commit_partner := false;
-    if ev = EV_COMMIT then
-      commit_head := still_deferred(stage3.head, stage3.head_slot);
-      if commit_head & stage3.partner_valid then
-        commit_partner := still_deferred(stage3.partner, stage3.partner_slot);
+    -- deferral slot that the event writes
+    slot_written := false;
+    if ev = EV_INGRESS then
+      if ing_req = REQ_FIRST then
+        if entry[req_id].state = FREE | entry[req_id].state = WAITING then
+          slot_written := true;
+          written := lowest_free_slot();
+        endif;
+      else
+        slot_written := true;
+        written := entry[ing_id].slot;
+      endif;
+    elsif ev = EV_SCAN & entry[scan_id].state = DEFERRED then
+      slot_written := true;
+      written := entry[scan_id].slot;
+    endif;
+
+    -- stage 3: commit with the port, hold without it
+    commit := false;
+    clear_pick(next_stage3);
+    if stage3.valid then
+      if ev = EV_COMMIT then
+        commit := still_deferred(stage3.head, stage3.head_slot)
+                  & (!stage3.partner_valid | still_deferred(stage3.partner, stage3.partner_slot));
+      elsif !(slot_written & holds(stage3, written)) then
+        next_stage3 := stage3;
       endif;
     endif;
 
-    -- stage 2: core slot, class and load limit
-    clear_pick(next_stage3);
-    if stage2.valid then
+    -- stage 2: core slot and class
+    if stage2.valid & !(slot_written & holds(stage2, written)) then
       found := false;
-      if loading < LOAD_MAX then
-        for c: core_t do
-          for k: core_slot_t do
-            if !found & !core_empty(c) & core[c].cls = stage2.cls & core[c].slot[k].phase = IDLE then
-              found := true;
-              target_core := c;
-              target_slot := k;
-            endif;
-          endfor;
-        endfor;
-        for c: core_t do
-          if !found & core_empty(c) then
+      for c: core_t do
+        for k: core_slot_t do
+          if !found & !core_empty(c) & core[c].cls = class_of(stage2.shape)
+             & core[c].slot[k].phase = IDLE then
             found := true;
             target_core := c;
-            target_slot := 0;
+            target_slot := k;
           endif;
         endfor;
-      endif;
+      endfor;
+      for c: core_t do
+        if !found & core_empty(c) then
+          found := true;
+          target_core := c;
+          target_slot := 0;
+        endif;
+      endfor;
       if found then
         next_stage3 := stage2;
         next_stage3.core := target_core;
@@ -530,12 +552,13 @@ ruleset scan_id: id_t do
         next_stage2.head := deferral[head_choice].owner;
         next_stage2.head_slot := head_choice;
         next_stage2.head_tag := deferral[head_choice].data.tag;
-        next_stage2.cls := deferral[head_choice].cls;
+        next_stage2.shape := deferral[head_choice].shape;
         next_stage2.partner_valid := false;
-        if deferral[head_choice].cls = SMALL then
+        if deferral[head_choice].shape != SHAPE_LARGE then
           have_partner := false;
           for s: slot_t do
-            if s != head_choice & candidate(s) & deferral[s].cls = SMALL & (!have_partner | before(s, partner_choice)) then
+            if s != head_choice & candidate(s) & deferral[s].shape = deferral[head_choice].shape
+               & (!have_partner | before(s, partner_choice)) then
               have_partner := true;
               partner_choice := s;
             endif;
@@ -547,18 +570,11 @@ ruleset scan_id: id_t do
             next_stage2.partner_tag := deferral[partner_choice].data.tag;
           endif;
         endif;
+        if slot_written & holds(next_stage2, written) then
+          clear_pick(next_stage2);
+        endif;
       endif;
     endif;
-
-    -- load engines finishing this cycle
-    loads_done := 0;
-    for c: core_t do
-      for k: core_slot_t do
-        if load_req[c][k] then
-          loads_done := loads_done + 1;
-        endif;
-      endfor;
-    endfor;
 
     -- table port event
     switch ev
@@ -571,24 +587,24 @@ ruleset scan_id: id_t do
     else
     endswitch;
 
-    -- stage 3 commit
-    if commit_head then
+    -- commit
+    if commit then
       assert entry[stage3.head].tag = stage3.head_tag "commit of another attempt than the one picked";
       assert !entry[stage3.head].passed "dispatch after the deadline passed";
       assert core[stage3.core].slot[stage3.core_slot].phase = IDLE "core slot taken twice";
-      assert core_empty(stage3.core) | core[stage3.core].cls = stage3.cls "core holds two classes";
-      assert loading < LOAD_MAX "too many loads";
+      assert core_empty(stage3.core) | core[stage3.core].cls = class_of(stage3.shape) "core holds two classes";
       entry[stage3.head].state := DECODING;
       deferral[stage3.head_slot].ready := false;
-      core[stage3.core].cls := stage3.cls;
+      core[stage3.core].cls := class_of(stage3.shape);
       core[stage3.core].slot[stage3.core_slot].phase := LOADING;
       core[stage3.core].slot[stage3.core_slot].half[0].valid := true;
       core[stage3.core].slot[stage3.core_slot].half[0].id := stage3.head;
       core[stage3.core].slot[stage3.core_slot].half[0].slot := stage3.head_slot;
       core[stage3.core].slot[stage3.core_slot].half[0].reported := false;
-      if commit_partner then
+      if stage3.partner_valid then
         assert entry[stage3.partner].tag = stage3.partner_tag "commit of another attempt than the one picked";
         assert !entry[stage3.partner].passed "dispatch after the deadline passed";
+        assert deferral[stage3.partner_slot].shape = deferral[stage3.head_slot].shape "pair of two shapes";
         entry[stage3.partner].state := DECODING;
         deferral[stage3.partner_slot].ready := false;
         core[stage3.core].slot[stage3.core_slot].half[1].valid := true;
@@ -614,12 +630,6 @@ ruleset scan_id: id_t do
         endif;
       endfor;
     endfor;
-
-    if commit_head then
-      loading := loading + 1 - loads_done;
-    else
-      loading := loading - loads_done;
-    endif;
 
     -- advance the pipeline
     stage3 := next_stage3;
@@ -665,9 +675,6 @@ invariant "core slot halves hold distinct ids"
       -> core[c].slot[k].half[h].id != core[d].slot[l].half[g].id
     endforall endforall
   endforall endforall endforall endforall;
-
-invariant "loading count matches the load engines"
-  loading <= LOAD_MAX & loading = loads_in_flight();
 
 invariant "an idle core slot has no halves"
   forall c: core_t do forall k: core_slot_t do

@@ -311,7 +311,7 @@ ruleset i: id_t do
   begin
     r.id := i;
     r.tag := entry[i].tag;
-    r.retx := entry[i].retx;
+    r.retx := false;
     r.kind := EXPIRY;
     push_record(r);
     release_slot(entry[i].slot, i);
@@ -337,7 +337,11 @@ begin
   i := r.id;
   assert owed_count[i] > 0 "record for an attempt that owes none";
   assert owed[i][0].tag = r.tag "record out of order or for another attempt";
-  assert owed[i][0].retx = r.retx "record has the wrong retransmission bit";
+  if r.kind = DECODED then
+    assert owed[i][0].retx = r.retx "record has the wrong retransmission bit";
+  else
+    assert !r.retx "expiry record with status bits other than id and expired";
+  endif;
   for k := 0 to OWED-2 do
     owed[i][k] := owed[i][k+1];
   endfor;
