@@ -169,16 +169,18 @@ module ldpc_arbiter (
   reg  [3:0]   second_cap;
   wire         commit_request = pick_state == PICK_COMMIT;
 
-  // One table event a cycle: decode done, abort, filled, release, arrival,
-  // expiry, then the dispatch commit
+  // One table event a cycle: decode done, then the ingress side (framing
+  // drop, slot filled, first word while a slot is free), then expiry, then
+  // the dispatch commit. Slot releases after a load write only the slot
+  // flags, so they bypass the table port.
   wire         take_done = done_valid;
   wire         take_abort = !take_done && abort_valid;
   wire         take_filled = !take_done && !take_abort && filled_valid;
-  wire         take_release = !take_done && !take_abort && !take_filled && release_valid;
-  wire         take_arrive = !take_done && !take_abort && !take_filled && !take_release && arrive_valid;
-  wire         event_busy = take_done || take_abort || take_filled || take_release || take_arrive;
+  wire         take_arrive = !take_done && !take_abort && !take_filled && arrive_valid && free_slot_valid;
+  wire         event_busy = take_done || take_abort || take_filled || take_arrive;
   wire         take_scan = !event_busy && (scan_deferred || scan_waiting);
   wire         take_commit = !event_busy && !take_scan && commit_request;
+  wire         take_release = release_valid;
 
   assign abort_ready = take_abort;
   assign filled_ready = take_filled;
@@ -188,7 +190,7 @@ module ldpc_arbiter (
   // Arrival outcome
   wire [2:0]   arrive_state = id_state[arrive_id];
   wire         arrive_open = arrive_state == ID_ARRIVING || arrive_state == ID_DEFERRED || arrive_state == ID_DECODING;
-  wire         arrive_accept = !arrive_open && free_slot_valid;
+  wire         arrive_accept = !arrive_open;
 
   reg          answer_valid_q;
   reg          answer_accept_q;
@@ -209,6 +211,29 @@ module ldpc_arbiter (
   assign answer_valid = answer_valid_q;
   assign answer_accept = answer_accept_q;
   assign answer_slot = answer_slot_q;
+
+  // Deferral slot written by this cycle's event. A pick that holds that slot
+  // is cancelled, or it could commit a later attempt of the same id.
+  wire         slot_write = (take_arrive && arrive_accept) || take_abort || take_filled
+                            || (take_scan && scan_state == ID_DEFERRED);
+  wire [4:0]   slot_write_index = take_abort ? abort_slot
+                                  : take_filled ? filled_slot
+                                  : take_arrive ? free_slot
+                                  : id_slot[scan_id];
+  reg          pick_holds;
+
+  always @* begin
+    case (pick_state)
+      PICK_IDLE:
+        pick_holds = slot_deferred[slot_write_index];
+      PICK_FILTER, PICK_HEAD, PICK_PARTNER:
+        pick_holds = candidates[slot_write_index];
+      default:
+        pick_holds = slot_write_index == head || (partner_valid && slot_write_index == partner);
+    endcase
+  end
+
+  wire         pick_cancel = slot_write && pick_holds;
 
   // Commit check: both codeblocks still deferred where they were picked,
   // neither deadline passed, the core slot still free, dispatch still enabled
@@ -422,6 +447,9 @@ module ldpc_arbiter (
       partner_valid <= 1'b0;
       place_valid <= 1'b0;
       search_wait <= 2'd0;
+    end else if (pick_cancel) begin
+      pick_state <= PICK_IDLE;
+      partner_valid <= 1'b0;
     end else begin
       search_wait <= search_wait + 2'd1;
       case (pick_state)
