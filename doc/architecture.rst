@@ -290,8 +290,10 @@ and R in deadline order, when there is one.
 The iteration cap is the descriptor's limit, lowered as the deadline nears.
 
 The table's messages, and the arbiter pipeline that reads the table and writes
-it later, are model-checked in Murphi (``model/murphi``). What the models
-found is in the interface specification.
+it later, are model-checked in Murphi (``model/murphi``, run by ``make
+model``). The arbiter page (``doc/arbiter.rst``) gives the pipeline, its
+priorities and what the models found, and the interface specification states
+the outcomes that are seen at the ports.
 
 Collector and CRC
 ~~~~~~~~~~~~~~~~~

@@ -83,8 +83,9 @@ IRQ_STATUS.DROPPED, when:
 A dropped codeblock's words are all accepted and discarded. A word without
 ing_sop while no codeblock is open is discarded too.
 
-ing_ready is low while rst_core_n is asserted. It is also low on a first word
-while all 18 deferral slots are in use, and then rises when a slot is freed.
+ing_ready is low while rst_core_n is asserted. It is also low on every first
+word, duplicates included, while all 18 deferral slots are in use, and then
+rises when a slot is freed.
 Within a codeblock the decoder may lower ing_ready, for at most 32 cycles in
 a row.
 
@@ -126,7 +127,10 @@ to a codeblock only when a transport block is segmented; this decoder checks
 it on every codeblock, so the sender must attach it to each one.
 
 Records leave in the order in which codeblocks finish. When two cores finish
-together, the order between their records is free.
+together, the order between their records is free. An expiry record takes
+its place in the same order as the decoded records, at the cycle in which the
+deadline is found passed, so the records of one id leave in the order of its
+attempts.
 
 Open-codeblock table
 --------------------
@@ -164,7 +168,8 @@ deadline passes              arriving,      no change; checked again when
                              decoding       deferred, or at decode done
 ============================ ============== ==================================
 
-A retransmission is decoded afresh from its own LLRs. A retransmission that
+A retransmission that is dropped for a framing error leaves its id free. A
+retransmission is decoded afresh from its own LLRs. A retransmission that
 meets its first attempt still decoding is a duplicate, and is dropped. With
 all 64 ids open, every arrival for an id that is not waiting is a duplicate.
 
@@ -177,6 +182,14 @@ that has a free slot and holds its class, or else to the lowest-numbered empty
 core. If no such slot is free it waits, and nothing passes it. In the small
 class it takes with it the next deferred codeblock of the same Z and R in the
 same order, when there is one. CONTROL.DISPATCH_EN at 0 holds all dispatch.
+
+A deferred codeblock whose deadline has passed is never dispatched, even
+before the expiry scan frees it. A small pair is dispatched only when both
+codeblocks are still deferred and neither deadline has passed; otherwise the
+pick is repeated. The remaining time for the cap is taken when the dispatch
+is decided, which may be a few cycles before it takes effect. The arbiter's
+pipeline and its priorities are given in the arbiter page
+(``doc/arbiter.rst``).
 
 The iteration cap of a dispatched codeblock is its iteration limit, lowered
 to ``max(1, remaining >> CONTROL.ITER_SHIFT)`` when that is smaller. A pair
