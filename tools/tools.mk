@@ -61,3 +61,6 @@ define prove_netlist
 	@echo "equiv: $1 is equal to its RTL"
 endef
 comma := ,
+
+# Settings of the router's own, sourced by the flow's placement
+export PNR_PLACE_HOOK = tools/hooks/place.tcl
