@@ -19,7 +19,7 @@ CORE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                  $(BUILD)/ldpc_core/abstract/ldpc_core_SS.lib
-FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl)) $(PNR_PLACE_HOOK)
 
 # Hash a stage's inputs into its stamp, and touch the stamp only when they
 # change, so a stage is redone on content rather than dates.

@@ -1,6 +1,11 @@
 # ldpc_core placement
 
 source flow/ldpc_core/setup.tcl
+
+# Load the router's own settings, and the routing layers
+if {[info exists ::env(PNR_PLACE_HOOK)] && $::env(PNR_PLACE_HOOK) ne ""} {
+  source $::env(PNR_PLACE_HOOK)
+}
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Take out the buffer trees of synthesis, which repair builds anew by place

@@ -1,7 +1,15 @@
 # ldpc_top placement
 
 source flow/ldpc_top/setup.tcl
+
+# Load the router's own settings, and the routing layers
+if {[info exists ::env(PNR_PLACE_HOOK)] && $::env(PNR_PLACE_HOOK) ne ""} {
+  source $::env(PNR_PLACE_HOOK)
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Take out the buffer trees of synthesis, which repair builds anew by place
+remove_buffers
 
 # Place once to learn where the scan flops lie
 global_placement -density 0.60 -skip_nesterov_place
@@ -16,8 +24,10 @@ stitch_scan_chains 8 [lmap core $cores {list $core scan_in scan_out}]
 global_placement -density 0.60 -timing_driven -routability_driven
 estimate_parasitics -placement
 
-# Buffer the ports and repair slew, load and fan-out
+# Buffer the ports
 buffer_ports -inputs -outputs
+
+# Repair slew, load and fan-out
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
