@@ -105,9 +105,13 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Budget the control-clock ports
-# The register file answers the AXI4-Lite master at 45% of clk_ctrl.
+# The register file answers the AXI4-Lite master at 45% of clk_ctrl. Its
+# reset holds the readys low in the same cycle, and comes from the reset
+# synchronizer like the core reset, so it gets 30%.
 set control_outside [at_mean_arrival clk_ctrl]
-set control_in [get_ports {rst_ctrl_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+set_input_delay {*}$control_outside -max [expr {0.30 * $control_period}] [get_ports rst_ctrl_n]
+set_input_delay {*}$control_outside -min 0 [get_ports rst_ctrl_n]
+set control_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
                            s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_input_delay {*}$control_outside -max [expr {0.45 * $control_period}] $control_in
 set_input_delay {*}$control_outside -min 0 $control_in
