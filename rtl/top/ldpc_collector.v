@@ -18,8 +18,14 @@ module ldpc_collector (
   input            done_expired,
   input            done_retx,
 
+  // expiry records
+  input            exp_valid,
+  output           exp_ready,
+  input  [5:0]     exp_id,
+
   // finished records
   output           record_valid,
+  output           record_expiry,
   output [4:0]     record_buffer,
   output [15:0]    record_status,
   output [2:0]     record_last_beat,
@@ -47,15 +53,35 @@ module ldpc_collector (
   reg [5:0]  alloc_pointer;
   reg [5:0]  free_pointer;
   reg [5:0]  done_pointer;
+  reg [5:0]  queue_write;
+  reg [5:0]  queue_read;
+  reg        f_done;
   reg [1:0]  pick;
   reg        pick_found;
   reg [1:0]  candidate;
 
+  // Hold a finished record while an expiry record waits to be queued
+  // The expiry was found passed in an earlier cycle, so it must take the
+  // queue entry first. Read-out stops meanwhile, so that no later record can
+  // finish behind the held one.
+  wire        done_hold = f_done && exp_valid;
+
+  // Count queue entries, taken and promised
+  // A granted record has its entry promised until it is done. An expiry
+  // record is taken only into an entry that is neither, and a grant in the
+  // same cycle leaves room for both.
+  wire [5:0]  queue_count = queue_write - queue_read;
+  wire [5:0]  unfinished = alloc_pointer - done_pointer;
+  wire [5:0]  claimed = queue_count + unfinished;
+  wire        room = claimed < 6'd32;
+  wire        room_for_two = claimed < 6'd31;
+  wire        grant_room = exp_valid ? room_for_two : room;
+
   wire [47:0] owner_bits = core_bits[48 * owner +: 48];
   wire [20:0] owner_status = core_status[24 * owner +: 21];
-  wire        accept = |(ready_q & core_valid);
+  wire [3:0]  ready_open = ready_q & {4{rst_n && !done_hold}};
+  wire        accept = |(ready_open & core_valid);
   wire [5:0]  buffers_used = alloc_pointer - free_pointer;
-  wire        buffer_free = !buffers_used[5];
 
   // Pick the next requesting core after the last owner
   always @(*) begin
@@ -83,7 +109,7 @@ module ldpc_collector (
         locked <= 1'b0;
         ready_q <= 4'd0;
       end
-    end else if (pick_found && buffer_free) begin
+    end else if (pick_found && grant_room) begin
       locked <= 1'b1;
       owner <= pick;
       ready_q <= 4'd1 << pick;
@@ -92,11 +118,11 @@ module ldpc_collector (
   end
 
   always @(posedge clk_core) begin
-    if (!locked && pick_found && buffer_free)
+    if (!locked && pick_found && grant_room)
       grant_buffer <= alloc_pointer[4:0];
   end
 
-  assign core_ready = ready_q & {4{rst_n}};
+  assign core_ready = ready_open;
 
   // Register the accepted beat (stage A)
   // The record's fields are kept from its first beat, so later stages see
@@ -434,7 +460,6 @@ module ldpc_collector (
     end
   endgenerate
 
-  reg         f_done;
   reg         f_ack;
   reg [5:0]   f_id;
   reg [3:0]   f_iterations;
@@ -446,8 +471,10 @@ module ldpc_collector (
   always @(posedge clk_core) begin
     if (!rst_n)
       f_done <= 1'b0;
-    else
-      f_done <= d_valid && d_last;
+    else if (d_valid && d_last)
+      f_done <= 1'b1;
+    else if (!exp_valid)
+      f_done <= 1'b0;
   end
 
   always @(posedge clk_core) begin
@@ -463,19 +490,30 @@ module ldpc_collector (
   end
 
   // Report the codeblock and queue its record (stage F)
+  // Decoded and expiry records share one queue in the order of their
+  // events. Buffers still free in order, because only decoded records hold
+  // one and they are done in grant order.
   reg [15:0] status_table [0:31];
   reg [2:0]  last_beat_table [0:31];
+  reg [31:0] expiry_flags;
+  reg        head_expiry;
 
-  assign done_valid = f_done;
+  wire       expiry_take = exp_valid && room;
+  wire       queue_push = done_valid || expiry_take;
+
+  assign exp_ready = rst_n && room;
+  assign done_valid = f_done && !exp_valid;
   assign done_id = f_id;
   assign done_ack = f_ack;
-  assign event_ack = f_done && f_ack;
-  assign event_nack = f_done && !f_ack;
+  assign event_ack = done_valid && f_ack;
+  assign event_nack = done_valid && !f_ack;
 
   always @(posedge clk_core) begin
-    if (f_done) begin
-      status_table[done_pointer[4:0]] <= {done_retx, f_core, f_iterations, f_early, done_expired, f_ack, f_id};
-      last_beat_table[done_pointer[4:0]] <= f_last_beat;
+    if (queue_push) begin
+      status_table[queue_write[4:0]] <= exp_valid ? {8'd0, 1'b1, 1'b0, exp_id}
+                                        : {done_retx, f_core, f_iterations, f_early, done_expired, f_ack, f_id};
+      last_beat_table[queue_write[4:0]] <= exp_valid ? 3'd0 : f_last_beat;
+      expiry_flags[queue_write[4:0]] <= exp_valid;
     end
   end
 
@@ -483,18 +521,39 @@ module ldpc_collector (
     if (!rst_n) begin
       done_pointer <= 6'd0;
       free_pointer <= 6'd0;
+      queue_write <= 6'd0;
+      queue_read <= 6'd0;
     end else begin
-      if (f_done)
+      if (done_valid)
         done_pointer <= done_pointer + 6'd1;
+      if (queue_push)
+        queue_write <= queue_write + 6'd1;
       if (record_pop)
+        queue_read <= queue_read + 6'd1;
+      if (record_pop && !head_expiry)
         free_pointer <= free_pointer + 6'd1;
     end
   end
 
-  assign record_valid = done_pointer != free_pointer;
+  // Register the kind of the next head
+  // This keeps the egress read request clear of the table read. The entry
+  // written this cycle is the next head only when the queue is about to be
+  // empty.
+  wire [4:0] next_read = queue_read[4:0] + {4'd0, record_pop};
+  wire       head_written = queue_push && (queue_write[4:0] == next_read);
+
+  always @(posedge clk_core) begin
+    if (head_written)
+      head_expiry <= exp_valid;
+    else
+      head_expiry <= expiry_flags[next_read];
+  end
+
+  assign record_valid = queue_write != queue_read;
+  assign record_expiry = head_expiry;
   assign record_buffer = free_pointer[4:0];
-  assign record_status = status_table[free_pointer[4:0]];
-  assign record_last_beat = last_beat_table[free_pointer[4:0]];
+  assign record_status = status_table[queue_read[4:0]];
+  assign record_last_beat = last_beat_table[queue_read[4:0]];
 
   // Buffer memory
   // Word w of buffer b sits in bank w[0] at address {b, w[1]}, so the two
@@ -553,12 +612,18 @@ module ldpc_collector (
   // Check buffer use and bank access
   always @(posedge clk_core) begin
     if (rst_n) begin
-      if (!locked && pick_found && buffer_free)
+      if (!locked && pick_found && grant_room)
         assert (buffers_used < 6'd32) else $error("collector: buffer %0d allocated twice", alloc_pointer[4:0]);
       if (record_pop)
         assert (record_valid) else $error("collector: record popped from an empty queue");
-      if (f_done)
+      if (record_valid)
+        assert (head_expiry == expiry_flags[queue_read[4:0]]) else $error("collector: head kind does not match entry %0d", queue_read[4:0]);
+      if (queue_push)
+        assert (claimed <= 6'd32 && queue_count < 6'd32) else $error("collector: record queue overflow");
+      if (done_valid)
         assert (f_buffer == done_pointer[4:0]) else $error("collector: record of buffer %0d done out of order", f_buffer);
+      if (d_valid && d_last)
+        assert (!done_hold) else $error("collector: record finished behind a held one");
       if (write_enable[0] || write_enable[1])
         assert (!read_fire || !write_enable[read_bank]) else $error("collector: bank %0d read and written in one cycle", read_bank);
       if (write_low)

@@ -7,6 +7,7 @@ module ldpc_egress (
 
   // finished records
   input            record_valid,
+  input            record_expiry,
   input  [4:0]     record_buffer,
   input  [15:0]    record_status,
   input  [2:0]     record_last_beat,
@@ -18,11 +19,6 @@ module ldpc_egress (
   output [4:0]     read_buffer,
   output [1:0]     read_word,
   input  [255:0]   read_data,
-
-  // expiry records
-  input            exp_valid,
-  output           exp_ready,
-  input  [5:0]     exp_id,
 
   // egress port
   output           egr_valid,
@@ -62,36 +58,29 @@ module ldpc_egress (
   wire [3:0]  committed = {1'd0, queue_count} + {in_flight, 1'd0};
   wire        credit = committed <= 4'd2;
 
-  // Choose the source between records
+  // Take the head record
+  // An expiry record needs no buffer read, so it leaves the queue as it
+  // issues its single beat.
   reg  [1:0]  word;
-  reg         expiry_turn;
   wire        between = word == 2'd0;
   wire [1:0]  last_word = record_last_beat[2:1];
-  wire        expiry_choice = between && (!record_valid || expiry_turn);
+  wire        issue = rst_n && credit && record_valid;
 
-  assign exp_ready = rst_n && credit && expiry_choice;
-  assign read_valid = rst_n && credit && record_valid && !(expiry_choice && exp_valid);
+  assign read_valid = issue && !record_expiry;
   assign read_buffer = record_buffer;
   assign read_word = word;
 
-  wire exp_fire = exp_valid && exp_ready;
+  wire exp_fire = issue && record_expiry;
   wire read_fire = read_valid && read_ready;
   wire read_last = word == last_word;
 
-  assign record_pop = read_fire && read_last;
+  assign record_pop = exp_fire || (read_fire && read_last);
 
   always @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n)
       word <= 2'd0;
-      expiry_turn <= 1'b0;
-    end else begin
-      if (read_fire)
-        word <= read_last ? 2'd0 : word + 2'd1;
-      if (exp_fire)
-        expiry_turn <= 1'b0;
-      else if (read_fire && between)
-        expiry_turn <= 1'b1;
-    end
+    else if (read_fire)
+      word <= read_last ? 2'd0 : word + 2'd1;
   end
 
   // Track reads and expiry beats to the queue
@@ -111,7 +100,7 @@ module ldpc_egress (
       s1_sop <= exp_fire || between;
       s1_eop <= exp_fire || read_last;
       s1_two <= !exp_fire && !(read_last && !record_last_beat[0]);
-      s1_status <= exp_fire ? {8'd0, 1'b1, 1'b0, exp_id} : record_status;
+      s1_status <= record_status;
     end
     if (s1_valid) begin
       s2_expiry <= s1_expiry;
@@ -182,6 +171,8 @@ module ldpc_egress (
       assert (filled <= 3'd4) else $error("egress: beat queue overflow");
       if (record_pop)
         assert (record_valid) else $error("egress: record popped from an empty queue");
+      if (exp_fire)
+        assert (between) else $error("egress: expiry record issued inside a record");
     end
   end
 

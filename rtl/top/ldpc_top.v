@@ -98,6 +98,7 @@ module ldpc_top (
 
   // Collector to egress
   wire          record_valid;
+  wire          record_expiry;
   wire [4:0]    record_buffer;
   wire [15:0]   record_status;
   wire [2:0]    record_last_beat;
@@ -243,7 +244,11 @@ module ldpc_top (
     .done_ack         (done_ack),
     .done_expired     (done_expired),
     .done_retx        (done_retx),
+    .exp_valid        (exp_valid),
+    .exp_ready        (exp_ready),
+    .exp_id           (exp_id),
     .record_valid     (record_valid),
+    .record_expiry    (record_expiry),
     .record_buffer    (record_buffer),
     .record_status    (record_status),
     .record_last_beat (record_last_beat),
@@ -262,6 +267,7 @@ module ldpc_top (
     .rst_n            (rst_core_n),
     .test_mode        (test_mode),
     .record_valid     (record_valid),
+    .record_expiry    (record_expiry),
     .record_buffer    (record_buffer),
     .record_status    (record_status),
     .record_last_beat (record_last_beat),
@@ -271,9 +277,6 @@ module ldpc_top (
     .read_buffer      (read_buffer),
     .read_word        (read_word),
     .read_data        (read_data),
-    .exp_valid        (exp_valid),
-    .exp_ready        (exp_ready),
-    .exp_id           (exp_id),
     .egr_valid        (egress_valid),
     .egr_ready        (egr_ready && rst_core_n),
     .egr_data         (egr_data),
