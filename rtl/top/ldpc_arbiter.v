@@ -54,8 +54,7 @@ module ldpc_arbiter (
   output [4:0]      job_first_defer,
   output [4:0]      job_second_defer,
   output            job_early,
-  input  [7:0]      slot_busy,
-  input  [3:0]      core_small,
+  output [7:0]      busy_slots,
 
   input             cfg_dispatch_en,
   input             cfg_early_term_en,
@@ -124,6 +123,12 @@ module ldpc_arbiter (
   reg  [5:0]   slot_rows [0:17];
   reg  [3:0]   slot_limit [0:17];
 
+  // Core slots: busy, the id of each half, and the class of each core
+  reg  [7:0]   slot_busy;
+  reg  [15:0]  half_present;
+  reg  [5:0]   half_id [0:15];
+  reg  [3:0]   core_small;
+
   reg  [4:0]   free_count;
   reg  [6:0]   open_total;
 
@@ -152,16 +157,21 @@ module ldpc_arbiter (
   reg  [5:0]   expiry_id;
   wire [2:0]   scan_state = id_state[scan_id];
   wire         scan_passed = passed(id_deadline[scan_id], now);
-  wire         scan_deferred = scan_state == ID_DEFERRED && scan_passed && !expiry_pending;
+  wire         scan_deferred = scan_state == ID_DEFERRED && scan_passed;
   wire         scan_waiting = scan_state == ID_WAITING && scan_passed;
+  wire         scan_room = !(scan_deferred && expiry_pending);
 
   // Dispatch pipeline registers
   reg  [2:0]   pick_state;
   reg  [17:0]  candidates;
   reg  [23:0]  remaining [0:17];
   reg  [4:0]   head;
+  reg  [5:0]   head_picked;
   reg          partner_valid;
   reg  [4:0]   partner;
+  reg  [5:0]   partner_picked;
+  reg  [23:0]  head_remaining;
+  reg  [23:0]  partner_remaining;
   reg          place_valid;
   reg  [1:0]   place_core;
   reg          place_slot;
@@ -178,7 +188,7 @@ module ldpc_arbiter (
   wire         take_filled = !take_done && !take_abort && filled_valid;
   wire         take_arrive = !take_done && !take_abort && !take_filled && arrive_valid && free_slot_valid;
   wire         event_busy = take_done || take_abort || take_filled || take_arrive;
-  wire         take_scan = !event_busy && (scan_deferred || scan_waiting);
+  wire         take_scan = !event_busy && (scan_deferred || scan_waiting) && scan_room;
   wire         take_commit = !event_busy && !take_scan && commit_request;
   wire         take_release = release_valid;
 
@@ -235,14 +245,17 @@ module ldpc_arbiter (
 
   wire         pick_cancel = slot_write && pick_holds;
 
-  // Commit check: both codeblocks still deferred where they were picked,
-  // neither deadline passed, the core slot still free, dispatch still enabled
-  wire [5:0]   head_id = slot_owner[head];
-  wire [5:0]   partner_id = slot_owner[partner];
-  wire         head_live = slot_deferred[head] && !passed(slot_deadline[head], now);
-  wire         partner_live = !partner_valid || (slot_deferred[partner] && !passed(slot_deadline[partner], now));
-  wire         commit_ok = take_commit && place_valid && head_live && partner_live
-                           && !slot_busy[{place_core, place_slot}] && cfg_dispatch_en;
+  // Commit check: both records still used, deferred and owned by the picked
+  // ids, neither deadline passed, dispatch still enabled
+  wire [5:0]   head_id = head_picked;
+  wire         head_large = slot_size[head] > 7'd48;
+  wire [5:0]   partner_id = partner_picked;
+  wire         head_live = slot_used[head] && slot_deferred[head] && slot_owner[head] == head_picked
+                           && !passed(slot_deadline[head], now);
+  wire         partner_live = !partner_valid
+                              || (slot_used[partner] && slot_deferred[partner] && slot_owner[partner] == partner_picked
+                                  && !passed(slot_deadline[partner], now));
+  wire         commit_ok = take_commit && place_valid && head_live && partner_live && cfg_dispatch_en;
 
   // Events and counts
   reg          ev_arrived_q;
@@ -268,6 +281,9 @@ module ldpc_arbiter (
       id_retx <= 64'd0;
       slot_used <= 18'd0;
       slot_deferred <= 18'd0;
+      slot_busy <= 8'd0;
+      half_present <= 16'd0;
+      core_small <= 4'd0;
       free_count <= 5'd18;
       open_total <= 7'd0;
       scan_id <= 6'd0;
@@ -281,7 +297,14 @@ module ldpc_arbiter (
       ev_retx_q <= 1'b0;
       ev_expired_q <= 1'b0;
 
-      // Decode done
+      // Decode done reports its half and frees the core slot after its last half
+      for (i = 0; i < 16; i = i + 1) begin
+        if (take_done && half_present[i] && half_id[i] == done_id) begin
+          half_present[i] <= 1'b0;
+          if (!half_present[i ^ 1])
+            slot_busy[i / 2] <= 1'b0;
+        end
+      end
       if (take_done) begin
         if (done_ack || done_expired) begin
           id_state[done_id] <= ID_FREE;
@@ -347,6 +370,12 @@ module ldpc_arbiter (
 
       // Dispatch
       if (commit_ok) begin
+        slot_busy[{place_core, place_slot}] <= 1'b1;
+        half_present[{place_core, place_slot, 1'b0}] <= 1'b1;
+        half_present[{place_core, place_slot, 1'b1}] <= partner_valid;
+        half_id[{place_core, place_slot, 1'b0}] <= head_id;
+        half_id[{place_core, place_slot, 1'b1}] <= partner_id;
+        core_small[place_core] <= !head_large;
         id_state[head_id] <= ID_DECODING;
         slot_deferred[head] <= 1'b0;
         if (partner_valid) begin
@@ -368,6 +397,7 @@ module ldpc_arbiter (
   assign free_slots = free_count;
   assign open_count = open_total;
   assign time_now = now;
+  assign busy_slots = slot_busy;
 
   reg  [431:0] remaining_flat;
 
@@ -377,7 +407,6 @@ module ldpc_arbiter (
   end
 
   // Class and placement of the head
-  wire         head_large = slot_size[head] > 7'd48;
   reg  [17:0]  partner_set;
   reg          place_found;
   reg  [1:0]   place_core_next;
@@ -437,9 +466,10 @@ module ldpc_arbiter (
     .index     (search_index)
   );
 
-  // Dispatch pipeline: snapshot, filter, head, partner, place, check, commit. A pick
-  // runs to its commit or cancel before the next one starts, so that it never
-  // meets a stale copy of its own result.
+  // Dispatch pipeline. Stage 1 takes four steps (snapshot, deadline filter,
+  // head search, partner search), stage 2 two (place and remaining time,
+  // caps), and stage 3 commits through the table port. Only one pick is in
+  // flight.
   always @(posedge clk) begin
     if (!rst_n) begin
       pick_state <= PICK_IDLE;
@@ -471,6 +501,7 @@ module ldpc_arbiter (
         PICK_HEAD: begin
           if (search_wait == 2'd3) begin
             head <= search_index;
+            head_picked <= slot_owner[search_index];
             pick_state <= search_found ? PICK_PARTNER : PICK_IDLE;
           end
         end
@@ -478,6 +509,7 @@ module ldpc_arbiter (
           if (search_wait == 2'd3) begin
             partner_valid <= !head_large && search_found;
             partner <= search_index;
+            partner_picked <= slot_owner[search_index];
             pick_state <= PICK_PLACE;
           end
         end
@@ -485,11 +517,13 @@ module ldpc_arbiter (
           place_valid <= place_found;
           place_core <= place_core_next;
           place_slot <= place_slot_next;
-          first_cap <= iteration_cap(slot_limit[head], remaining[head], cfg_iter_shift);
-          second_cap <= iteration_cap(slot_limit[partner], remaining[partner], cfg_iter_shift);
+          head_remaining <= slot_deadline[head] - now;
+          partner_remaining <= slot_deadline[partner] - now;
           pick_state <= PICK_CHECK;
         end
         PICK_CHECK: begin
+          first_cap <= iteration_cap(slot_limit[head], head_remaining, cfg_iter_shift);
+          second_cap <= iteration_cap(slot_limit[partner], partner_remaining, cfg_iter_shift);
           pick_state <= place_valid ? PICK_COMMIT : PICK_IDLE;
         end
         default: begin

@@ -39,14 +39,7 @@ module ldpc_dispatch (
   output [3:0]      cb_in_valid,
   input  [7:0]      cb_in_ready,
   output [1151:0]   cb_in_llr,
-  output [159:0]    cb_in_desc,
-
-  input  [3:0]      core_out_valid,
-  input  [3:0]      core_out_ready,
-  input  [95:0]     core_out_status,
-
-  output [7:0]      slot_busy,
-  output [3:0]      core_small
+  output [159:0]    cb_in_desc
 );
 
   wire [7:0]   context_idle;
@@ -114,30 +107,33 @@ module ldpc_dispatch (
     end
   endgenerate
 
-  // Pick one candidate a cycle by rotating priority into the request register
+  // Pick one candidate a cycle by rotating priority into the request register.
+  // The mask keeps the contexts above the last pick, so that the pick is two
+  // priority encoders and no rotation.
   reg          request_valid;
   reg  [4:0]   request_defer;
   reg  [6:0]   request_beat;
   reg          request_zero;
   reg  [3:0]   request_tag;
-  reg  [2:0]   last_pick;
+  reg  [7:0]   above_last;
   reg  [2:0]   pick;
   reg          pick_valid;
-  reg  [2:0]   rotated;
   integer k;
 
   wire         request_free = !request_valid || read_ready;
+  wire [7:0]   masked = candidate_valid & above_last;
 
   always @* begin
     pick = 3'd0;
-    pick_valid = 1'b0;
-    for (k = 8; k >= 1; k = k - 1) begin
-      rotated = last_pick + k[2:0];
-      if (candidate_valid[rotated]) begin
-        pick = rotated;
-        pick_valid = 1'b1;
+    for (k = 7; k >= 0; k = k - 1) begin
+      if (masked != 8'd0) begin
+        if (masked[k])
+          pick = k[2:0];
+      end else if (candidate_valid[k]) begin
+        pick = k[2:0];
       end
     end
+    pick_valid = |candidate_valid;
     candidate_taken = 8'd0;
     if (request_free && pick_valid)
       candidate_taken[pick] = 1'b1;
@@ -146,11 +142,11 @@ module ldpc_dispatch (
   always @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      last_pick <= 3'd7;
+      above_last <= 8'hff;
     end else if (request_free) begin
       request_valid <= pick_valid;
       if (pick_valid)
-        last_pick <= pick;
+        above_last <= 8'hfe << pick;
     end
   end
 
@@ -216,67 +212,12 @@ module ldpc_dispatch (
       core_turn <= ~core_turn;
   end
 
-  // Register the read-out snoop
-  reg  [3:0]   record_end;
-  reg  [3:0]   record_slot;
-  integer c;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      record_end <= 4'd0;
-      record_slot <= 4'd0;
-    end else begin
-      for (c = 0; c < 4; c = c + 1) begin
-        record_end[c] <= core_out_valid[c] && core_out_ready[c] && core_out_status[24 * c + 12];
-        record_slot[c] <= core_out_status[24 * c + 21];
-      end
-    end
-  end
-
-  // Track core-slot occupancy, freed when the slot's last record has left
-  reg  [7:0]   busy;
-  reg  [1:0]   records [0:7];
-  reg  [3:0]   small_class;
-  integer s;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 8'd0;
-      small_class <= 4'd0;
-      for (s = 0; s < 8; s = s + 1)
-        records[s] <= 2'd0;
-    end else begin
-      for (s = 0; s < 8; s = s + 1) begin
-        if (job_valid && job_target == s[2:0]) begin
-          busy[s] <= 1'b1;
-          records[s] <= job_large ? 2'd1 : {1'b0, job_first_present} + {1'b0, job_second_present};
-        end else if (record_end[s / 2] && record_slot[s / 2] == s[0]) begin
-          records[s] <= records[s] - 2'd1;
-          if (records[s] == 2'd1)
-            busy[s] <= 1'b0;
-        end
-      end
-      if (job_valid)
-        small_class[job_core] <= !job_large;
-    end
-  end
-
-  assign slot_busy = busy;
-  assign core_small = small_class;
-
 `ifndef SYNTHESIS
-  // Check that dispatch only takes a free core slot of the core's class
+  // Check that a job only goes to an idle load context
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(job_valid && busy[job_target]))
-      else $error("dispatch to busy core slot %0d", job_target);
       assert (!(job_valid && !context_idle[job_target]))
       else $error("dispatch to core slot %0d while it loads", job_target);
-      assert (!(job_valid && busy[{job_core, !job_slot}] && small_class[job_core] == job_large))
-      else $error("dispatch of the wrong class to core %0d", job_core);
-      for (s = 0; s < 8; s = s + 1)
-        assert (!(record_end[s / 2] && record_slot[s / 2] == s[0] && !busy[s]))
-        else $error("record from free core slot %0d", s);
     end
   end
 `endif

@@ -46,9 +46,13 @@ module ldpc_front (
   output [23:0]    st_time
 );
 
-  // The front end has no clock gates
+  // Leave the read-out snoop and test_mode unused. Core slots are freed at
+  // decode done of their last half, and the front end has no clock gates.
   /* verilator lint_off UNUSEDSIGNAL */
   wire             test_mode_unused = test_mode;
+  wire [3:0]       snoop_valid_unused = core_out_valid;
+  wire [3:0]       snoop_ready_unused = core_out_ready;
+  wire [95:0]      snoop_status_unused = core_out_status;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Ingress to the table and the deferral memory
@@ -109,7 +113,6 @@ module ldpc_front (
   wire [4:0]       release_second_defer;
   wire             release_second;
   wire [7:0]       slot_busy;
-  wire [3:0]       core_small;
 
   ldpc_ingress u_ingress (
     .clk             (clk_core),
@@ -213,8 +216,7 @@ module ldpc_front (
     .job_first_defer      (job_first_defer),
     .job_second_defer     (job_second_defer),
     .job_early            (job_early),
-    .slot_busy            (slot_busy),
-    .core_small           (core_small),
+    .busy_slots           (slot_busy),
     .cfg_dispatch_en      (cfg_dispatch_en),
     .cfg_early_term_en    (cfg_early_term_en),
     .cfg_iter_shift       (cfg_iter_shift),
@@ -261,12 +263,7 @@ module ldpc_front (
     .cb_in_valid          (cb_in_valid),
     .cb_in_ready          (cb_in_ready),
     .cb_in_llr            (cb_in_llr),
-    .cb_in_desc           (cb_in_desc),
-    .core_out_valid       (core_out_valid),
-    .core_out_ready       (core_out_ready),
-    .core_out_status      (core_out_status),
-    .slot_busy            (slot_busy),
-    .core_small           (core_small)
+    .cb_in_desc           (cb_in_desc)
   );
 
   assign st_free_slots = free_slots;
