@@ -86,6 +86,8 @@ module ldpc_load_context #(
   );
 
   wire         job_accept = job_valid && !active;
+  wire         pop = head_taken;
+  wire         push = return_valid;
   wire         column_active = order_column <= last_column;
   wire [5:0]   column_offset = order_column - 6'd2;
   wire         candidate_free = !candidate_valid_q || candidate_taken;
@@ -94,8 +96,6 @@ module ldpc_load_context #(
   wire         take_beat = walking && !header_pending && column_active && candidate_free && credit;
   wire         walk_step = walking && !header_pending && (!column_active || take_beat);
   wire         walk_end = walk_step && order_index == 6'd49 && (half || !column_active);
-  wire         pop = head_taken;
-  wire         push = return_valid;
   wire         finished = active && released && queue_count == 4'd0;
 
   assign idle = !active;
