@@ -36,6 +36,8 @@ module ldpc_tb;
   localparam int OP_WAIT_TICKS = 'h14;
   localparam int OP_AXI_RW = 'h15;
   localparam int OP_ORDER = 'h16;
+  localparam int OP_POLL = 'h17;
+  localparam int OP_RACE = 'h18;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -224,6 +226,7 @@ module ldpc_tb;
 
   // Expectations: one queue of unit numbers for each codeblock id
   int expect_queue [64][$];
+  logic [23:0] unit_deadline [UNITS_MAX];
   int outstanding = 0;
   int records_done = 0;
 
@@ -249,8 +252,10 @@ module ldpc_tb;
     logic [47:0] desc;
     word = word_mem[index];
     desc = word[143:96];
-    if (word[144])
+    if (word[144]) begin
       desc[47:24] = desc[47:24] + time_base();
+      unit_deadline[current_unit] = desc[47:24];
+    end
     ing_valid <= 1'b1;
     ing_llr <= word[95:0];
     ing_desc <= desc;
@@ -375,6 +380,12 @@ module ldpc_tb;
         ready = egress_count >= egress_p1;
       end
       3: ready = 1'b0;
+      4: begin
+        // Let p1 more records out, then hold
+        if (egr_valid === 1'b1 && egr_ready && egr_eop === 1'b1)
+          egress_count++;
+        ready = egress_count < egress_p1;
+      end
       default: ready = 1'b1;
     endcase
     if (egress_hold || !rst_core_n)
@@ -456,6 +467,15 @@ module ldpc_tb;
           else begin
             record_unit = expect_queue[id].pop_front();
             entry = unit_mem[record_unit];
+
+            // Take the allowed alternative when its status is the one offered
+            if (entry[63]) begin
+              expected = beat_mem[int'(unit_mem[record_unit + 1][47:32])];
+              if ((egr_status & status_mask) === (expected[143:128] & status_mask)) begin
+                record_unit = record_unit + 1;
+                entry = unit_mem[record_unit];
+              end
+            end
             record_beat = 0;
             record_beats = int'(entry[55:48]);
             record_id = id;
@@ -526,6 +546,7 @@ module ldpc_tb;
   int reads_answered = 0;
   int addresses_taken = 0;
   int data_taken = 0;
+  longint write_cycle = 0;
 
   always @(posedge clk_ctrl) begin : axi_checker
     if (!rst_ctrl_n) begin
@@ -563,8 +584,10 @@ module ldpc_tb;
     end else begin
       if (s_axi_awvalid && s_axi_awready === 1'b1)
         addresses_taken++;
-      if (s_axi_wvalid && s_axi_wready === 1'b1)
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
         data_taken++;
+        write_cycle = core_cycles;
+      end
       if (s_axi_bvalid === 1'b1 && s_axi_bready)
         writes_answered++;
       if (s_axi_arvalid && s_axi_arready === 1'b1)
@@ -583,6 +606,7 @@ module ldpc_tb;
   end
 
   localparam int AXI_TIMEOUT = 4000;
+  localparam int WAIT_LIMIT_RACE = 20000;
 
   // Write one register: order 0 both at once, 1 address first, 2 data first
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -938,6 +962,148 @@ module ldpc_tb;
       fail($sformatf("W1C at offset %0d met the event and lost it: IRQ_STATUS %h, irq never rose", offset, value));
   endtask
 
+  // Read a register until it shows a value
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input int limit);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      axi_read(address, 0, value);
+      if ((value & mask) === (expected & mask)) begin
+        $display("bench: register %h reads %h after %0d reads", address, value, attempt + 1);
+        return;
+      end
+      repeat (16) @(posedge clk_ctrl);
+    end
+    fail($sformatf("register %h never read %h (mask %h) in %0d reads, last %h", address, expected, mask, limit, value));
+  endtask
+
+  // Dispatch race trials. Each codeblock of a trial is a pair of units: the
+  // first holds its words and, when flagged, the expiry record, and the
+  // second the decoded record that may replace it. DISPATCH_EN is written so
+  // that the write data is taken k core cycles before the tick edge at which
+  // the earliest flagged deadline passes. The register cannot act before the
+  // bench hands it over, so at k <= 0 only the expiry record is allowed.
+  localparam int RACE_NONE = 1 << 30;
+  int race_boundary = RACE_NONE;
+  int race_lead = 5;
+
+  task automatic dispatch_race(input int k_target, input int first_unit, input int count, input bit adaptive);
+    logic [31:0] expired_before;
+    logic [31:0] ack_before;
+    logic [31:0] nack_before;
+    logic [31:0] value;
+    logic [23:0] start_tick;
+    logic [63:0] entry;
+    logic [151:0] beat;
+    longint edge_cycle;
+    longint aim;
+    int k_seen;
+    int expiries;
+    int acks;
+    int nacks;
+    int unit;
+    string outcome;
+
+    // Pick the offset from the boundary found so far
+    if (adaptive) begin
+      if (race_boundary == RACE_NONE) begin
+        fail("no decoded outcome seen in the sweep, so the boundary for this trial is unknown");
+        return;
+      end
+      k_target = race_boundary + k_target;
+    end
+
+    // Clear the interrupt and take the counters
+    axi_write(12'h00C, 32'h7, 4'hF, 0, 0, 0);
+    axi_read(12'h02C, 0, expired_before);
+    axi_read(12'h024, 0, ack_before);
+    axi_read(12'h028, 0, nack_before);
+
+    // Send at the start of a tick
+    start_tick = time_base();
+    while (time_base() == start_tick)
+      @(posedge clk_core);
+    for (int index = 0; index < count; index++)
+      send_queue.push_back(first_unit + 2 * index);
+    wait_sent(AXI_TIMEOUT);
+
+    // Find the tick edge and take the write data k cycles before it
+    edge_cycle = -1;
+    for (int index = 0; index < count; index++) begin
+      unit = first_unit + 2 * index;
+      if (unit_mem[unit][63] && (edge_cycle < 0 || longint'(unit_deadline[unit]) * 1024 < edge_cycle))
+        edge_cycle = longint'(unit_deadline[unit]) * 1024;
+    end
+    aim = edge_cycle - longint'(k_target) - longint'(race_lead);
+    if (core_cycles >= aim)
+      fail($sformatf("race trial at k %0d starts too late: cycle %0d, aim %0d", k_target, core_cycles, aim));
+    while (core_cycles < aim)
+      @(posedge clk_core);
+    axi_write(12'h004, 32'h3, 4'hF, 0, 0, 0);
+    k_seen = int'(edge_cycle - (write_cycle + 1));
+    race_lead = race_lead + k_target - k_seen;
+
+    // Records, counters and the interrupt
+    wait_records(WAIT_LIMIT_RACE);
+    expiries = 0;
+    acks = 0;
+    nacks = 0;
+    outcome = "";
+    for (int index = 0; index < count; index++) begin
+      unit = first_unit + 2 * index;
+      entry = unit_mem[unit];
+      if (unit_done[unit] != 0) begin
+        beat = beat_mem[int'(entry[47:32])];
+        if (entry[63]) begin
+          expiries++;
+          outcome = {outcome, $sformatf(" id %0d expired, record out %0d cycles after the edge", beat[133:128],
+            unit_done[unit] - (cycle - core_cycles) - edge_cycle)};
+        end else begin
+          if (beat[134])
+            acks++;
+          else
+            nacks++;
+          outcome = {outcome, $sformatf(" id %0d decoded", beat[133:128])};
+        end
+      end else if (entry[63] && unit_done[unit + 1] != 0) begin
+        beat = beat_mem[int'(unit_mem[unit + 1][47:32])];
+        if (beat[134])
+          acks++;
+        else
+          nacks++;
+        outcome = {outcome, $sformatf(" id %0d decoded", beat[133:128])};
+        if (k_seen <= 0)
+          fail($sformatf("id %0d was decoded although DISPATCH_EN was written %0d cycles after its deadline passed",
+            beat[133:128], -k_seen));
+        else if (race_boundary == RACE_NONE || k_seen < race_boundary)
+          race_boundary = k_seen;
+      end else begin
+        fail($sformatf("no record for unit %0d of the race at k %0d", unit, k_seen));
+      end
+    end
+    $display("bench: race at k %0d (aimed %0d):%s", k_seen, k_target, outcome);
+    axi_read(12'h02C, 0, value);
+    if (value - expired_before != expiries)
+      fail($sformatf("CNT_EXPIRED moved by %0d, expected %0d", value - expired_before, expiries));
+    axi_read(12'h024, 0, value);
+    if (value - ack_before != acks)
+      fail($sformatf("CNT_ACK moved by %0d, expected %0d", value - ack_before, acks));
+    axi_read(12'h028, 0, value);
+    if (value - nack_before != nacks)
+      fail($sformatf("CNT_NACK moved by %0d, expected %0d", value - nack_before, nacks));
+    axi_read(12'h00C, 0, value);
+    if (value[1] !== (expiries > 0))
+      fail($sformatf("IRQ_STATUS.EXPIRED is %b after %0d expiry records", value[1], expiries));
+
+    // Every slot free again
+    axi_read(12'h008, 0, value);
+    if ((value & 32'h00FF001F) !== 32'd18)
+      fail($sformatf("STATUS reads %h after the race, expected no busy core slot and 18 free deferral slots", value));
+
+    // Hold dispatch for the next trial
+    axi_write(12'h004, 32'h2, 4'hF, 0, 0, 0);
+  endtask
+
   task automatic print_figures();
     longint cycles;
     real mbps;
@@ -1034,6 +1200,8 @@ module ldpc_tb;
             @(posedge clk_core);
         end
         OP_AXI_RW: axi_read_write(a[11:0], b, c, d);
+        OP_POLL: poll_register(a[11:0], b, c, int'(d));
+        OP_RACE: dispatch_race(int'(signed'(a)), int'(b), int'(c), d[0]);
         OP_ORDER: begin
           if (unit_done[b] == 0 || unit_done[c] == 0 || unit_done[b] > unit_done[c])
             fail($sformatf("record of unit %0d (cycle %0d) should leave before that of unit %0d (cycle %0d)",

@@ -35,6 +35,8 @@ CHECK_TIME = 0x13
 WAIT_TICKS = 0x14
 AXI_RW = 0x15
 ORDER = 0x16
+POLL = 0x17
+RACE = 0x18
 
 # Registers
 ID = 0x000
@@ -93,13 +95,13 @@ class Case:
                 return cb_id
         raise RuntimeError(f"{self.name}: no free codeblock id")
 
-    def unit(self, words, record=None, z=0):
+    def unit(self, words, record=None, z=0, either=False):
         first_beat = len(self.beats)
         if record:
             for beat in record:
                 self.beats.append(beat)
         self.units.append(dict(first_word=len(self.words), words=len(words), first_beat=first_beat,
-                               beats=len(record) if record else 0, z=z))
+                               beats=len(record) if record else 0, z=z, either=int(either)))
         self.words.extend(words)
         return len(self.units) - 1
 
@@ -187,6 +189,27 @@ class Case:
     def read_write(self, address, data, old, mask=0xFFFFFFFF):
         self.command(AXI_RW, a=address, b=data, c=old, d=mask)
 
+    def poll(self, address, expected, mask=0xFFFFFFFF, reads=2000):
+        self.command(POLL, a=address, b=expected, c=mask, d=reads)
+
+    def racing(self, z, rows, cb_id, *, seed, snr, limit, deadline):
+        """A codeblock that may expire or be decoded with a cap of 1: two units."""
+        _, llrs = model.make_codeblock(z, rows, snr, seed)
+        words = model.ingress_words(z, rows, llrs, cb_id, limit, deadline)
+        first = self.unit(words, model.expiry_record(cb_id), 0, either=True)
+        result = model.decode(z, rows, llrs, 1, True)
+        ack = model.crc_ok(result.bits)
+        self.unit([], model.egress_record(z, result.bits, cb_id, ack, True, result.early, result.iterations, False), z)
+        return first
+
+    def steady(self, z, rows, cb_id, *, seed, snr, limit, deadline):
+        """A codeblock that must be decoded, padded to two units for a race."""
+        first, _, ack = self.codeblock(z, rows, cb_id=cb_id, seed=seed, snr=snr, limit=limit, deadline=deadline,
+                                       quiet=True)
+        assert ack
+        self.unit([])
+        return first
+
     def egress(self, mode, first=0, second=0):
         self.command(EGRESS, a=mode, b=first, c=second)
 
@@ -230,7 +253,7 @@ class Case:
                 if unit["beats"] > 255 or unit["first_beat"] > 0x1FFF:
                     raise ValueError("expected records overflow the unit table")
                 value = unit["first_word"] | unit["words"] << 16 | unit["first_beat"] << 32 \
-                    | unit["beats"] << 48 | unit["z"] << 56
+                    | unit["beats"] << 48 | unit["z"] << 56 | unit["either"] << 63
                 out.write(f"{value:016x}\n")
         with open(folder / f"{self.name}_beats.hex", "w") as out:
             out.write(HEADER + "\n")
@@ -625,6 +648,69 @@ def harq():
 
     case.check_counters()
     case.check_idle()
+
+    # An expiry record of a retransmission must wait behind the decoded
+    # record of the first attempt, which the stalled egress holds back.
+    case.note("expiry behind a queued NACK")
+    case.write(IRQ_STATUS, IRQ_NACK | IRQ_DROPPED | IRQ_EXPIRED)
+    case.write(IRQ_ENABLE, IRQ_NACK | IRQ_DROPPED | IRQ_EXPIRED)
+    case.egress(3)
+    quick, _, _ = case.codeblock(96, 42, cb_id=20, seed=5500, snr=2.0, limit=1, deadline=200)
+    seed = find_seed(96, 42, 2.0, lambda result, ack: not ack and result.iterations == 15 and not result.early,
+                     limit=15, start=5510, corrupt=1500)
+    first, _, ack = case.codeblock(96, 42, cb_id=21, seed=seed, snr=2.0, corrupt=1500, limit=15, deadline=200)
+    case.send([quick, first])
+    case.wait_sent()
+    case.poll(CNT_NACK, case.counts["nack"])
+    case.write(CONTROL, control(dispatch=0))
+    retry = case.unit(case.llr_words(16, 4, 21, seed=5520, snr=5.0, limit=4, deadline=1), model.expiry_record(21), 0)
+    case.expiry(21)
+    case.counts["retx"] += 1
+    case.waiting.discard(21)
+    case.send([retry])
+    case.wait_sent()
+    case.poll(CNT_EXPIRED, case.counts["expired"])
+    case.egress(0)
+    case.wait_records()
+    case.command(ORDER, b=quick, c=first)
+    case.command(ORDER, b=first, c=retry)
+    case.write(CONTROL, control())
+    case.read(IRQ_STATUS, IRQ_NACK | IRQ_EXPIRED, IRQ_NACK | IRQ_EXPIRED)
+    case.check_counters()
+    case.check_idle()
+
+    # The same order when a NACK past its deadline frees the id and the id
+    # then arrives as a new codeblock. Six records are let out so that every
+    # held decode done, the late one among them, is collected.
+    case.note("expiry behind a late NACK")
+    case.egress(3)
+    fillers = [case.codeblock(3, 4, seed=5600 + n, snr=6.0, limit=4, quiet=True)[0] for n in range(36)]
+    case.send(fillers)
+    case.wait_sent()
+    case.cycles(6000)
+    case.write(CONTROL, control(shift=1))
+    case.ticks(1)
+    late, _, ack = case.codeblock(16, 4, cb_id=22, seed=5300, snr=2.0, corrupt=30, limit=8, deadline=3, cap=1,
+                                  expired=True)
+    assert not ack
+    case.send([late])
+    case.wait_sent()
+    case.ticks(5)
+    case.egress(4, 6)
+    case.poll(CNT_NACK, case.counts["nack"])
+    case.write(CONTROL, control(dispatch=0))
+    fresh = case.unit(case.llr_words(16, 4, 22, seed=5620, snr=5.0, limit=4, deadline=1), model.expiry_record(22), 0)
+    case.expiry(22)
+    case.send([fresh])
+    case.wait_sent()
+    case.poll(CNT_EXPIRED, case.counts["expired"])
+    case.egress(0)
+    case.wait_records()
+    case.command(ORDER, b=late, c=fresh)
+    case.write(CONTROL, control())
+    case.write(IRQ_ENABLE, 0)
+    case.check_counters()
+    case.check_idle()
     return case
 
 
@@ -946,8 +1032,54 @@ def framing():
     return case
 
 
+def deadline():
+    case = Case("deadline", 600000)
+    start(case, "dispatch against a deadline")
+    case.write(IRQ_ENABLE, 0)
+    case.write(CONTROL, control(dispatch=0))
+
+    # DISPATCH_EN swept across the edge at which the deadline passes
+    case.note("DISPATCH_EN from k -8 to 24")
+    for n, k in enumerate(range(-8, 25, 2)):
+        first = case.racing(96, 42, n, seed=10000 + n, snr=2.0, limit=15, deadline=1)
+        case.command(RACE, a=k, b=first, c=1)
+
+    # Two cycles below the first decoded outcome the pick meets the edge in
+    # stage 3. Every id is tried there, so that the expiry scan reaches the
+    # codeblock at each offset from that edge once.
+    case.note("every scan phase at the boundary")
+    for cb_id in range(64):
+        first = case.racing(96, 8, cb_id, seed=10100 + cb_id, snr=2.0, limit=15, deadline=1)
+        case.command(RACE, a=-2, b=first, c=1, d=1)
+    return case
+
+
+def pairs():
+    case = Case("pairs", 600000)
+    start(case, "small pairs against a deadline")
+    case.write(IRQ_ENABLE, 0)
+    case.write(CONTROL, control(dispatch=0))
+    want = lambda result, ack: ack
+
+    # The head expires: H waits with a far deadline, P is the head
+    case.note("head P expires, H stays")
+    for n, k in enumerate(range(-8, 25, 2)):
+        seed = find_seed(48, 10, 3.0, want, limit=4, start=11000 + 10 * n)
+        held = case.steady(48, 10, (2 * n) % 64, seed=seed, snr=3.0, limit=4, deadline=40)
+        case.racing(48, 10, (2 * n + 1) % 64, seed=11500 + n, snr=3.0, limit=4, deadline=1)
+        case.command(RACE, a=k, b=held, c=2)
+
+    # The partner expires: equal deadlines, the head in the lower slot
+    case.note("partner expires with the head")
+    for n, k in enumerate(range(-8, 25, 2)):
+        head = case.racing(48, 10, (34 + 2 * n) % 64, seed=11600 + n, snr=3.0, limit=4, deadline=1)
+        case.racing(48, 10, (35 + 2 * n) % 64, seed=11700 + n, snr=3.0, limit=4, deadline=1)
+        case.command(RACE, a=k, b=head, c=2)
+    return case
+
+
 RUNS = dict(workload=workload, small=small, rows=rows, early=early, harq=harq, backpressure=backpressure,
-            axi=axi, reset=reset, framing=framing)
+            axi=axi, reset=reset, framing=framing, deadline=deadline, pairs=pairs)
 
 
 def main():
