@@ -11,7 +11,8 @@
     "data": ["tests/cases"],
     "instance": "dut.u_core0",
     "plusargs": ["+test=workload", "+test=small", "+test=rows", "+test=early", "+test=harq",
-                 "+test=backpressure", "+test=axi", "+test=reset", "+test=framing"]
+                 "+test=backpressure", "+test=axi", "+test=reset", "+test=framing",
+                 "+test=deadline", "+test=pairs"]
   },
   "spec": "doc/architecture.rst",
   "model": "model/ldpc_model.py",

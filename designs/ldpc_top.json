@@ -12,7 +12,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=small", "+test=rows", "+test=early", "+test=harq",
-                 "+test=backpressure", "+test=axi", "+test=reset", "+test=framing"]
+                 "+test=backpressure", "+test=axi", "+test=reset", "+test=framing",
+                 "+test=deadline", "+test=pairs"]
   },
   "spec": "doc/architecture.rst",
   "model": "model/ldpc_model.py",
