@@ -467,9 +467,9 @@ module ldpc_arbiter (
   );
 
   // Dispatch pipeline. Stage 1 takes four steps (snapshot, deadline filter,
-  // head search, partner search), stage 2 two (place and remaining time,
-  // caps), and stage 3 commits through the table port. Only one pick is in
-  // flight.
+  // head search, partner search for a small head), stage 2 two (place and
+  // remaining time, caps), and stage 3 commits through the table port. Only
+  // one pick is in flight.
   always @(posedge clk) begin
     if (!rst_n) begin
       pick_state <= PICK_IDLE;
@@ -502,7 +502,13 @@ module ldpc_arbiter (
           if (search_wait == 2'd3) begin
             head <= search_index;
             head_picked <= slot_owner[search_index];
-            pick_state <= search_found ? PICK_PARTNER : PICK_IDLE;
+            partner_valid <= 1'b0;
+            if (!search_found)
+              pick_state <= PICK_IDLE;
+            else if (slot_size[search_index] > 7'd48)
+              pick_state <= PICK_PLACE;
+            else
+              pick_state <= PICK_PARTNER;
           end
         end
         PICK_PARTNER: begin
