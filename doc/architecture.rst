@@ -330,7 +330,9 @@ clk_ctrl is clk_core divided by two upstream, and its rising edges are aligned
 with every second rising edge of clk_core. Paths between the two are timed as
 synchronous paths. A core-clock event that the control clock must see is held
 for two core cycles. Resets are synchronous and active low, one for each
-domain. The core gets rst_core_n through a register stage in the top.
+domain. rst_core_n is registered once at the top's input, and the cores, the
+front end and the back end are all reset by the registered copy, so no path
+runs from the reset port to an output in one cycle.
 
 In the func mode both clocks run at speed. In the shift mode scan_en and
 test_mode are high and both clocks run at 10 ns. Every flop is scanned, with

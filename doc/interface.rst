@@ -93,7 +93,7 @@ Time base and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The time base counts ticks of 1,024 core cycles (about 1 us) in 24 bits, from
-0 at the end of rst_core_n, and wraps. TIME reads it. A deadline D has
+0 at the end of the core reset, and wraps. TIME reads it. A deadline D has
 ``remaining = (D - now)`` taken as a signed 24-bit number, and has passed
 when ``remaining <= 0``. Deadlines reach about 8 s ahead, beyond any
 service-link round trip.
@@ -237,12 +237,17 @@ address in one cycle return the old value.
 Resets
 ------
 
-rst_core_n alone clears the whole codeblock path: the table, the deferral
+rst_core_n is registered once at the top's input, and the whole codeblock
+path is reset by that register, so the reset acts one cycle after the edge
+at which rst_core_n is first sampled low, and ends one cycle after the edge
+at which it is sampled high again. The reset clears the table, the deferral
 slots, the cores, the collector, the egress, the time base and the counters.
 Every open codeblock is dropped without a record, and a record being sent is
-cut short without egr_eop. ing_ready and egr_valid are low while it is
-asserted. The register file and irq keep their state, and
-AXI4-Lite accesses go on; counters read 0.
+cut short without egr_eop. ing_ready and egr_valid are low while the reset
+acts, that is from the second edge with rst_core_n low to the first edge
+after it is sampled high; a word taken at the first edge with rst_core_n low
+belongs to a codeblock that the reset then drops. The register file and irq
+keep their state, and AXI4-Lite accesses go on; counters read 0.
 
 rst_ctrl_n alone resets the register file: CONTROL and the interrupt
 registers return to their reset values and irq goes low. The counters, which
@@ -250,7 +255,11 @@ count in clk_core, keep their values. s_axi_awready,
 s_axi_wready and s_axi_arready are low and no response is given while it is
 asserted. The codeblock path runs on, using the reset value of CONTROL.
 
-After either reset ends, the first cycle can carry a transfer.
+After either reset ends, a transfer can be taken in the first cycle in which
+the logic behind its port is out of reset: at the first clk_ctrl edge after
+rst_ctrl_n is high for the AXI4-Lite slave, and at the second clk_core edge
+after rst_core_n is high for ingress (a word offered in the first cycle
+waits one cycle).
 
 Core ports
 ----------
