@@ -79,7 +79,7 @@ module ldpc_collector (
 
   wire [47:0] owner_bits = core_bits[48 * owner +: 48];
   wire [20:0] owner_status = core_status[24 * owner +: 21];
-  wire [3:0]  ready_open = ready_q & {4{rst_n && !done_hold}};
+  wire [3:0]  ready_open = ready_q & {4{!done_hold}};
   wire        accept = |(ready_open & core_valid);
   wire [5:0]  buffers_used = alloc_pointer - free_pointer;
 
@@ -122,6 +122,9 @@ module ldpc_collector (
       grant_buffer <= alloc_pointer[4:0];
   end
 
+  // Leave the readys ungated by the reset
+  // Every block on the codeblock path takes a copy of one reset register, so
+  // a beat taken at the edge that resets them is dropped on both sides.
   assign core_ready = ready_open;
 
   // Register the accepted beat (stage A)
@@ -501,7 +504,7 @@ module ldpc_collector (
   wire       expiry_take = exp_valid && room;
   wire       queue_push = done_valid || expiry_take;
 
-  assign exp_ready = rst_n && room;
+  assign exp_ready = room;
   assign done_valid = f_done && !exp_valid;
   assign done_id = f_id;
   assign done_ack = f_ack;
@@ -565,7 +568,7 @@ module ldpc_collector (
   reg          read_pending_bank;
   reg  [255:0] read_data_q;
 
-  assign read_ready = rst_n && !write_enable[read_bank];
+  assign read_ready = !write_enable[read_bank];
 
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank

@@ -64,7 +64,7 @@ module ldpc_egress (
   reg  [1:0]  word;
   wire        between = word == 2'd0;
   wire [1:0]  last_word = record_last_beat[2:1];
-  wire        issue = rst_n && credit && record_valid;
+  wire        issue = credit && record_valid;
 
   assign read_valid = issue && !record_expiry;
   assign read_buffer = record_buffer;

@@ -82,6 +82,9 @@ module ldpc_regfile (
   wire w_fire = s_axi_wvalid && s_axi_wready;
   wire write_go = aw_full && w_full;
 
+  // Hold the readys and the responses low during rst_ctrl_n
+  // The reset port gates them in the same cycle, unlike the core reset,
+  // because the path runs port to port within a 1.96 ns control cycle.
   assign s_axi_awready = rst_n && !aw_full && !b_valid;
   assign s_axi_wready = rst_n && !w_full && !b_valid;
   assign s_axi_bvalid = rst_n && b_valid;

@@ -45,13 +45,21 @@ module ldpc_top (
   input          test_mode
 );
 
-  // Register the core reset for the cores only
-  // The front end and the back end take the reset port directly, so that a
-  // word offered in the first cycle after rst_core_n ends is taken.
-  reg rst_core_q;
+  // Register the core reset
+  // Each destination group has its own copy so that it can be placed beside
+  // its loads. Synthesis must keep the copies apart.
+  reg [3:0] rst_cores_q;
+  reg       rst_front_q;
+  reg       rst_collector_q;
+  reg       rst_egress_q;
+  reg       rst_counters_q;
 
   always @(posedge clk_core) begin
-    rst_core_q <= rst_core_n;
+    rst_cores_q <= {4{rst_core_n}};
+    rst_front_q <= rst_core_n;
+    rst_collector_q <= rst_core_n;
+    rst_egress_q <= rst_core_n;
+    rst_counters_q <= rst_core_n;
   end
 
   // Front end to cores
@@ -109,22 +117,12 @@ module ldpc_top (
   wire [1:0]    read_word;
   wire [255:0]  read_data;
 
-  // Hold the codeblock ports in the first reset cycle
-  // A synchronous reset acts only at the edge that ends that cycle, so
-  // ing_ready and egr_valid are gated with the reset port to stay low while
-  // it is asserted.
-  wire          front_ing_ready;
-  wire          egress_valid;
-
-  assign ing_ready = front_ing_ready && rst_core_n;
-  assign egr_valid = egress_valid && rst_core_n;
-
   ldpc_front u_front (
     .clk_core          (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_front_q),
     .test_mode         (test_mode),
     .ing_valid         (ing_valid),
-    .ing_ready         (front_ing_ready),
+    .ing_ready         (ing_ready),
     .ing_llr           (ing_llr),
     .ing_sop           (ing_sop),
     .ing_eop           (ing_eop),
@@ -163,7 +161,7 @@ module ldpc_top (
   /* verilator lint_off PINCONNECTEMPTY */
   ldpc_core u_core0 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_q),
+    .rst_core_n    (rst_cores_q[0]),
     .scan_in       (scan_in),
     .scan_out      (),
     .scan_en       (scan_en),
@@ -180,7 +178,7 @@ module ldpc_top (
 
   ldpc_core u_core1 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_q),
+    .rst_core_n    (rst_cores_q[1]),
     .scan_in       (scan_in),
     .scan_out      (),
     .scan_en       (scan_en),
@@ -197,7 +195,7 @@ module ldpc_top (
 
   ldpc_core u_core2 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_q),
+    .rst_core_n    (rst_cores_q[2]),
     .scan_in       (scan_in),
     .scan_out      (),
     .scan_en       (scan_en),
@@ -214,7 +212,7 @@ module ldpc_top (
 
   ldpc_core u_core3 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_q),
+    .rst_core_n    (rst_cores_q[3]),
     .scan_in       (scan_in),
     .scan_out      (),
     .scan_en       (scan_en),
@@ -233,7 +231,7 @@ module ldpc_top (
   // Back end
   ldpc_collector u_collector (
     .clk_core         (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_collector_q),
     .test_mode        (test_mode),
     .core_valid       (cb_out_valid),
     .core_ready       (cb_out_ready),
@@ -264,7 +262,7 @@ module ldpc_top (
 
   ldpc_egress u_egress (
     .clk_core         (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_egress_q),
     .test_mode        (test_mode),
     .record_valid     (record_valid),
     .record_expiry    (record_expiry),
@@ -277,8 +275,8 @@ module ldpc_top (
     .read_buffer      (read_buffer),
     .read_word        (read_word),
     .read_data        (read_data),
-    .egr_valid        (egress_valid),
-    .egr_ready        (egr_ready && rst_core_n),
+    .egr_valid        (egr_valid),
+    .egr_ready        (egr_ready),
     .egr_data         (egr_data),
     .egr_sop          (egr_sop),
     .egr_eop          (egr_eop),
@@ -287,7 +285,7 @@ module ldpc_top (
 
   ldpc_counters u_counters (
     .clk_core    (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_counters_q),
     .test_mode   (test_mode),
     .ev_arrived  (ev_arrived),
     .ev_ack      (ev_ack),
