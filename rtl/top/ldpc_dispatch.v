@@ -3,6 +3,7 @@
 module ldpc_dispatch (
   input             clk,
   input             rst_n,
+  input             test_mode,
 
   input             job_valid,
   input  [1:0]      job_core,
@@ -43,12 +44,12 @@ module ldpc_dispatch (
 );
 
   wire [7:0]   context_idle;
-  wire [7:0]   candidate_valid;
-  wire [4:0]   candidate_defer [0:7];
-  wire [6:0]   candidate_beat [0:7];
-  wire [7:0]   candidate_zero;
-  wire [7:0]   candidate_header;
-  reg  [7:0]   candidate_taken;
+  wire [7:0]   request_valid;
+  wire [4:0]   request_defer [0:7];
+  wire [6:0]   request_beat [0:7];
+  wire [7:0]   request_zero;
+  wire [7:0]   request_header;
+  reg  [7:0]   request_taken;
   wire [7:0]   head_valid;
   wire [287:0] head_llr [0:7];
   wire [39:0]  head_desc [0:7];
@@ -71,6 +72,7 @@ module ldpc_dispatch (
       ) u_context (
         .clk                  (clk),
         .rst_n                (rst_n),
+        .test_mode            (test_mode),
         .job_valid            (job_valid && job_target == gk),
         .job_large            (job_large),
         .job_size             (job_size),
@@ -85,12 +87,12 @@ module ldpc_dispatch (
         .job_second_defer     (job_second_defer),
         .job_early            (job_early),
         .idle                 (context_idle[gk]),
-        .candidate_valid      (candidate_valid[gk]),
-        .candidate_defer      (candidate_defer[gk]),
-        .candidate_beat       (candidate_beat[gk]),
-        .candidate_zero       (candidate_zero[gk]),
-        .candidate_header     (candidate_header[gk]),
-        .candidate_taken      (candidate_taken[gk]),
+        .request_valid        (request_valid[gk]),
+        .request_defer        (request_defer[gk]),
+        .request_beat         (request_beat[gk]),
+        .request_zero         (request_zero[gk]),
+        .request_header       (request_header[gk]),
+        .request_taken        (request_taken[gk]),
         .return_valid         (read_data_valid && read_data_tag[3:1] == gk),
         .return_header        (read_data_tag[0]),
         .return_data          (read_data),
@@ -107,21 +109,15 @@ module ldpc_dispatch (
     end
   endgenerate
 
-  // Pick one candidate a cycle by rotating priority into the request register.
-  // The mask keeps the contexts above the last pick, so that the pick is two
-  // priority encoders and no rotation.
-  reg          request_valid;
-  reg  [4:0]   request_defer;
-  reg  [6:0]   request_beat;
-  reg          request_zero;
-  reg  [3:0]   request_tag;
+  // Pick one request a cycle by rotating priority. The mask keeps the
+  // contexts above the last pick, so that the pick is two priority encoders
+  // and no rotation.
   reg  [7:0]   above_last;
   reg  [2:0]   pick;
   reg          pick_valid;
   integer k;
 
-  wire         request_free = !request_valid || read_ready;
-  wire [7:0]   masked = candidate_valid & above_last;
+  wire [7:0]   masked = request_valid & above_last;
 
   always @* begin
     pick = 3'd0;
@@ -129,41 +125,28 @@ module ldpc_dispatch (
       if (masked != 8'd0) begin
         if (masked[k])
           pick = k[2:0];
-      end else if (candidate_valid[k]) begin
+      end else if (request_valid[k]) begin
         pick = k[2:0];
       end
     end
-    pick_valid = |candidate_valid;
-    candidate_taken = 8'd0;
-    if (request_free && pick_valid)
-      candidate_taken[pick] = 1'b1;
+    pick_valid = |request_valid;
+    request_taken = 8'd0;
+    if (read_ready && pick_valid)
+      request_taken[pick] = 1'b1;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
+    if (!rst_n)
       above_last <= 8'hff;
-    end else if (request_free) begin
-      request_valid <= pick_valid;
-      if (pick_valid)
-        above_last <= 8'hfe << pick;
-    end
+    else if (read_ready && pick_valid)
+      above_last <= 8'hfe << pick;
   end
 
-  always @(posedge clk) begin
-    if (request_free && pick_valid) begin
-      request_defer <= candidate_defer[pick];
-      request_beat <= candidate_beat[pick];
-      request_zero <= candidate_zero[pick];
-      request_tag <= {pick, candidate_header[pick]};
-    end
-  end
-
-  assign read_valid = request_valid;
-  assign read_slot = request_defer;
-  assign read_beat = request_beat;
-  assign read_zero = request_zero;
-  assign read_tag = request_tag;
+  assign read_valid = pick_valid;
+  assign read_slot = request_defer[pick];
+  assign read_beat = request_beat[pick];
+  assign read_zero = request_zero[pick];
+  assign read_tag = {pick, request_header[pick]};
 
   // Merge the deferral-slot releases, lowest context first
   reg  [2:0]   release_pick;

@@ -46,10 +46,9 @@ module ldpc_front (
   output [23:0]    st_time
 );
 
-  // Leave the read-out snoop and test_mode unused. Core slots are freed at
-  // decode done of their last half, and the front end has no clock gates.
+  // Leave the read-out snoop unused. Core slots are freed at decode done of
+  // their last half.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire             test_mode_unused = test_mode;
   wire [3:0]       snoop_valid_unused = core_out_valid;
   wire [3:0]       snoop_ready_unused = core_out_ready;
   wire [95:0]      snoop_status_unused = core_out_status;
@@ -231,6 +230,7 @@ module ldpc_front (
   ldpc_dispatch u_dispatch (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .job_valid            (job_valid),
     .job_core             (job_core),
     .job_slot             (job_slot),

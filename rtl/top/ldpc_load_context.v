@@ -1,11 +1,11 @@
 // Load context of one core slot
 
 module ldpc_load_context #(
-  parameter DEPTH = 4,
   parameter SLOT = 0
 ) (
   input            clk,
   input            rst_n,
+  input            test_mode,
 
   input            job_valid,
   input            job_large,
@@ -22,12 +22,12 @@ module ldpc_load_context #(
   input            job_early,
   output           idle,
 
-  output           candidate_valid,
-  output [4:0]     candidate_defer,
-  output [6:0]     candidate_beat,
-  output           candidate_zero,
-  output           candidate_header,
-  input            candidate_taken,
+  output           request_valid,
+  output [4:0]     request_defer,
+  output [6:0]     request_beat,
+  output           request_zero,
+  output           request_header,
+  input            request_taken,
 
   input            return_valid,
   input            return_header,
@@ -66,19 +66,18 @@ module ldpc_load_context #(
   reg          walking;
   wire [5:0]   order_column;
 
-  // Candidate for the read pipeline
-  reg          candidate_valid_q;
-  reg  [4:0]   candidate_defer_q;
-  reg  [6:0]   candidate_beat_q;
-  reg          candidate_zero_q;
-  reg          candidate_header_q;
+  // Next item for the read pipeline
+  reg          candidate_valid;
+  reg  [4:0]   candidate_defer;
+  reg  [6:0]   candidate_beat;
+  reg          candidate_zero;
+  reg          candidate_header;
 
-  // Beat queue, entry 0 at the head
-  reg  [287:0] queue_data [0:DEPTH-1];
-  reg  [DEPTH-1:0] queue_header;
-  reg  [3:0]   queue_count;
-  reg  [3:0]   reserved;
-  reg  [3:0]   outstanding;
+  // Output register and its read in flight
+  reg          in_flight;
+  reg          held_valid;
+  reg          held_header;
+  reg  [287:0] held_llr_inverse;
 
   ldpc_load_order_rom u_order (
     .addr (order_index),
@@ -86,17 +85,14 @@ module ldpc_load_context #(
   );
 
   wire         job_accept = job_valid && !active;
-  wire         pop = head_taken;
-  wire         push = return_valid;
   wire         column_active = order_column <= last_column;
   wire [5:0]   column_offset = order_column - 6'd2;
-  wire         candidate_free = !candidate_valid_q || candidate_taken;
-  wire         credit = reserved < DEPTH[3:0] || pop;
-  wire         take_header = active && header_pending && candidate_free && credit;
-  wire         take_beat = walking && !header_pending && column_active && candidate_free && credit;
+  wire         candidate_free = !candidate_valid || request_taken;
+  wire         take_header = active && header_pending && candidate_free;
+  wire         take_beat = walking && !header_pending && column_active && candidate_free;
   wire         walk_step = walking && !header_pending && (!column_active || take_beat);
   wire         walk_end = walk_step && order_index == 6'd49 && (half || !column_active);
-  wire         finished = active && released && queue_count == 4'd0;
+  wire         finished = active && released && !held_valid;
 
   assign idle = !active;
 
@@ -132,7 +128,7 @@ module ldpc_load_context #(
       if (take_header)
         header_pending <= 1'b0;
       if (active && !released && !release_pending && !walking && !header_pending
-          && !candidate_valid_q && outstanding == 4'd0)
+          && !candidate_valid && !in_flight)
         release_pending <= 1'b1;
       if (release_done) begin
         release_pending <= 1'b0;
@@ -161,92 +157,83 @@ module ldpc_load_context #(
     end
   end
 
-  // Offer one item at a time to the read pipeline
+  // Prepare the next item
   always @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid_q <= 1'b0;
+      candidate_valid <= 1'b0;
     end else if (candidate_free) begin
-      candidate_valid_q <= take_header || take_beat;
+      candidate_valid <= take_header || take_beat;
     end
   end
 
   always @(posedge clk) begin
     if (take_header) begin
-      candidate_defer_q <= first_defer;
-      candidate_beat_q <= 7'd0;
-      candidate_zero_q <= 1'b1;
-      candidate_header_q <= 1'b1;
+      candidate_defer <= first_defer;
+      candidate_beat <= 7'd0;
+      candidate_zero <= 1'b1;
+      candidate_header <= 1'b1;
     end else if (take_beat) begin
-      candidate_header_q <= 1'b0;
+      candidate_header <= 1'b0;
       if (large_class) begin
-        candidate_defer_q <= first_defer;
-        candidate_beat_q <= {column_offset, half};
-        candidate_zero_q <= 1'b0;
+        candidate_defer <= first_defer;
+        candidate_beat <= {column_offset, half};
+        candidate_zero <= 1'b0;
       end else begin
-        candidate_defer_q <= half ? second_defer : first_defer;
-        candidate_beat_q <= {1'b0, column_offset};
-        candidate_zero_q <= half ? !second_present : !first_present;
+        candidate_defer <= half ? second_defer : first_defer;
+        candidate_beat <= {1'b0, column_offset};
+        candidate_zero <= half ? !second_present : !first_present;
       end
     end
   end
 
-  assign candidate_valid = candidate_valid_q;
-  assign candidate_defer = candidate_defer_q;
-  assign candidate_beat = candidate_beat_q;
-  assign candidate_zero = candidate_zero_q;
-  assign candidate_header = candidate_header_q;
+  // Issue a read only into a free output register, one at a time. The
+  // register is free when the core takes its beat in this cycle.
+  assign request_valid = candidate_valid && !in_flight && (!held_valid || head_taken);
+  assign request_defer = candidate_defer;
+  assign request_beat = candidate_beat;
+  assign request_zero = candidate_zero;
+  assign request_header = candidate_header;
 
-  // Count queue places taken by candidates, reads and beats
   always @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= 4'd0;
-      outstanding <= 4'd0;
+      in_flight <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      reserved <= reserved + {3'd0, take_header || take_beat} - {3'd0, pop};
-      outstanding <= outstanding + {3'd0, candidate_valid_q && candidate_taken} - {3'd0, push};
+      if (request_taken)
+        in_flight <= 1'b1;
+      else if (return_valid)
+        in_flight <= 1'b0;
+      if (return_valid)
+        held_valid <= 1'b1;
+      else if (head_taken)
+        held_valid <= 1'b0;
     end
   end
-
-  // Queue the returned items in order
-  wire [3:0]   queue_write_index = queue_count - {3'd0, pop};
 
   always @(posedge clk) begin
-    if (!rst_n)
-      queue_count <= 4'd0;
-    else
-      queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
+    if (return_valid)
+      held_header <= return_header;
   end
 
-  genvar gq;
+  // Load the beat through a clock gate, since the register is wide. Keep it
+  // inverted: the kit's flops have only a QN output, so the inverters then
+  // sit once on the shared return bus instead of behind every register.
+  wire         held_clk;
 
-  generate
-    for (gq = 0; gq < DEPTH; gq = gq + 1) begin : g_queue
-      wire [287:0] shifted_data;
-      wire         shifted_header;
+  ldpc_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (return_valid && !return_header),
+    .test_mode (test_mode),
+    .gated_clk (held_clk)
+  );
 
-      if (gq < DEPTH - 1) begin : g_shift
-        assign shifted_data = queue_data[gq + 1];
-        assign shifted_header = queue_header[gq + 1];
-      end else begin : g_last
-        assign shifted_data = 288'd0;
-        assign shifted_header = 1'b0;
-      end
+  always @(posedge held_clk) begin
+    held_llr_inverse <= ~return_data;
+  end
 
-      always @(posedge clk) begin
-        if (push && queue_write_index == gq) begin
-          queue_data[gq] <= return_header ? 288'd0 : return_data;
-          queue_header[gq] <= return_header;
-        end else if (pop) begin
-          queue_data[gq] <= shifted_data;
-          queue_header[gq] <= shifted_header;
-        end
-      end
-    end
-  endgenerate
-
-  assign head_valid = queue_count != 4'd0;
-  assign head_llr = queue_data[0];
-  assign head_desc = queue_header[0] ? header : {39'd0, SLOT_BIT};
+  assign head_valid = held_valid;
+  assign head_llr = ~held_llr_inverse;
+  assign head_desc = held_header ? header : {39'd0, SLOT_BIT};
 
   assign release_valid = release_pending;
   assign release_first_defer = first_defer;
@@ -254,13 +241,15 @@ module ldpc_load_context #(
   assign release_second = !large_class && second_present;
 
 `ifndef SYNTHESIS
-  // Check the queue bounds and the job hand-over
+  // Check the register hand-over and the job hand-over
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && queue_count == DEPTH[3:0] && !pop))
-      else $error("load context queue overflow");
-      assert (!(pop && queue_count == 4'd0))
-      else $error("load context queue underflow");
+      assert (!(return_valid && held_valid && !head_taken))
+      else $error("load context register overrun");
+      assert (!(return_valid && !in_flight))
+      else $error("load context return without a read");
+      assert (!(head_taken && !held_valid))
+      else $error("load context register underrun");
       assert (!(job_valid && active))
       else $error("job for a core slot that is still loading");
     end
