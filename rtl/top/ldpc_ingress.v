@@ -213,11 +213,19 @@ module ldpc_ingress (
     end
     even_next = word == 3'd0 ? 288'd0 : even_lanes;
     odd_next = word == 3'd0 ? 288'd0 : odd_lanes;
-    if (large_class) begin
-      even_next[48 * word +: 48] = even_word;
-      odd_next[48 * word +: 48] = odd_word;
-    end else begin
-      even_next[96 * word[1:0] +: 96] = masked;
+
+    // Place the word with constant part-selects
+    // A part-select indexed by word is read by synthesis as a shift with a
+    // negative offset, which the simulator evaluates wrongly on the netlist.
+    for (i = 0; i < 6; i = i + 1) begin
+      if (large_class && word == i[2:0]) begin
+        even_next[48 * i +: 48] = even_word;
+        odd_next[48 * i +: 48] = odd_word;
+      end
+    end
+    for (i = 0; i < 3; i = i + 1) begin
+      if (!large_class && word[1:0] == i[1:0])
+        even_next[96 * i +: 96] = masked;
     end
   end
 
