@@ -3,6 +3,7 @@
 module ldpc_defer_mem (
   input            clk,
   input            rst_n,
+  input            test_mode,
 
   input            write_valid,
   output           write_ready,
@@ -55,15 +56,14 @@ module ldpc_defer_mem (
   reg  [6:0]   pack_word;
   reg  [10:0]  pack_base;
   reg  [223:0] pack_residue;
+  reg          pack_split;
 
-  // Write queue, four words
-  reg  [10:0]  queue_address [0:3];
-  reg  [255:0] queue_data [0:3];
-  reg          queue_last [0:3];
-  reg  [4:0]   queue_slot [0:3];
-  reg  [1:0]   queue_read_pointer;
-  reg  [1:0]   queue_write_pointer;
-  reg  [2:0]   queue_count;
+  // Word waiting for its write grant
+  reg          word_valid;
+  reg  [10:0]  word_address;
+  reg  [255:0] word_data;
+  reg          word_last;
+  reg  [4:0]   word_slot;
 
   reg          filled_pending;
   reg  [4:0]   filled_pending_slot;
@@ -78,16 +78,17 @@ module ldpc_defer_mem (
   wire [511:0] beat_shifted = {224'd0, write_beat} << {beat_phase, 5'd0};
   wire [511:0] beat_merged = beat_shifted | {288'd0, beat_residue};
   wire [10:0]  beat_address = beat_base + {4'd0, beat_word};
-  wire [10:0]  beat_address_next = beat_address + 11'd1;
   wire         beat_two_words = write_last || beat_phase == 3'd7;
 
-  assign write_ready = rst_n && queue_count <= 3'd2;
-  wire write_accept = write_valid && write_ready;
+  // Take a beat that ends two words in two steps, first word first
+  wire         write_go;
+  wire         word_free = !word_valid || write_go;
+  wire         word_load = write_valid && word_free;
+  wire         write_accept = word_load && (pack_split || !beat_two_words);
 
-  // Queue head
-  wire [10:0]  head_address = queue_address[queue_read_pointer];
-  wire         head_last = queue_last[queue_read_pointer];
-  wire         head_request = queue_count != 3'd0 && !(head_last && (filled_pending || last_written));
+  assign write_ready = word_free && (pack_split || !beat_two_words);
+
+  wire         head_request = word_valid && !(word_last && (filled_pending || last_written));
 
   // Read stage A, the two words of a beat
   reg          a_valid;
@@ -99,20 +100,20 @@ module ldpc_defer_mem (
   wire [10:0]  a_word_next = a_word + 11'd1;
   wire [2:0]   a_first_macro = a_word[2:0];
   wire [2:0]   a_second_macro = a_word_next[2:0];
-  wire [2:0]   write_macro = head_address[2:0];
+  wire [2:0]   write_macro = word_address[2:0];
 
   // Let the writer win a macro that it lost in the previous cycle
   reg          write_waited;
   wire         conflict = a_valid && !a_zero && head_request
                           && (write_macro == a_first_macro || write_macro == a_second_macro);
   wire         read_go = a_valid && !(conflict && write_waited);
-  wire         write_go = head_request && !(conflict && !write_waited);
+  assign       write_go = head_request && !(conflict && !write_waited);
   wire         read_access = read_go && !a_zero;
 
   wire [6:0]   request_beat = read_beat;
   wire [10:0]  request_word = slot_base(read_slot) + {4'd0, request_beat} + {7'd0, request_beat[6:3]};
 
-  assign read_ready = rst_n && (!a_valid || read_go);
+  assign read_ready = !a_valid || read_go;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -148,48 +149,77 @@ module ldpc_defer_mem (
       pack_phase <= 3'd0;
       pack_word <= 7'd0;
       pack_base <= 11'd0;
-      pack_residue <= 224'd0;
-    end else if (write_accept) begin
-      pack_base <= beat_base;
-      if (beat_phase == 3'd7) begin
-        pack_phase <= 3'd0;
-        pack_word <= beat_word + 7'd2;
-        pack_residue <= 224'd0;
-      end else begin
-        pack_phase <= beat_phase + 3'd1;
-        pack_word <= beat_word + 7'd1;
-        pack_residue <= beat_merged[479:256];
+      pack_split <= 1'b0;
+    end else if (word_load) begin
+      pack_split <= beat_two_words && !pack_split;
+      if (write_accept) begin
+        pack_base <= beat_base;
+        if (beat_phase == 3'd7) begin
+          pack_phase <= 3'd0;
+          pack_word <= beat_word + 7'd2;
+        end else begin
+          pack_phase <= beat_phase + 3'd1;
+          pack_word <= beat_word + 7'd1;
+        end
       end
     end
   end
 
-  // Queue the words, and drain one on each write grant
+  // Load the wide registers through clock gates
+  wire         residue_clk;
+  wire         word_clk;
+  wire         write_data_clk;
+
+  ldpc_clock_gate u_residue_gate (
+    .clk       (clk),
+    .enable    (write_accept),
+    .test_mode (test_mode),
+    .gated_clk (residue_clk)
+  );
+
+  ldpc_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_load),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  ldpc_clock_gate u_write_data_gate (
+    .clk       (clk),
+    .enable    (write_go),
+    .test_mode (test_mode),
+    .gated_clk (write_data_clk)
+  );
+
+  // Keep no residue past a beat that ends on a word boundary
+  always @(posedge residue_clk) begin
+    pack_residue <= beat_phase == 3'd7 ? 224'd0 : beat_merged[479:256];
+  end
+
+  always @(posedge word_clk) begin
+    word_data <= pack_split ? beat_merged[511:256] : beat_merged[255:0];
+  end
+
+  always @(posedge write_data_clk) begin
+    macro_write_data <= word_data;
+  end
+
+  // Hold one word, and hand it to the macros on its write grant
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_read_pointer <= 2'd0;
-      queue_write_pointer <= 2'd0;
-      queue_count <= 3'd0;
-    end else begin
-      if (write_accept) begin
-        queue_address[queue_write_pointer] <= beat_address;
-        queue_data[queue_write_pointer] <= beat_merged[255:0];
-        queue_last[queue_write_pointer] <= 1'b0;
-        queue_slot[queue_write_pointer] <= write_slot;
-        if (beat_two_words) begin
-          queue_address[queue_write_pointer + 2'd1] <= beat_address_next;
-          queue_data[queue_write_pointer + 2'd1] <= beat_merged[511:256];
-          queue_last[queue_write_pointer + 2'd1] <= write_last;
-          queue_slot[queue_write_pointer + 2'd1] <= write_slot;
-          queue_write_pointer <= queue_write_pointer + 2'd2;
-        end else begin
-          queue_write_pointer <= queue_write_pointer + 2'd1;
-        end
-      end
-      if (write_go)
-        queue_read_pointer <= queue_read_pointer + 2'd1;
-      queue_count <= queue_count
-                     + (write_accept ? (beat_two_words ? 3'd2 : 3'd1) : 3'd0)
-                     - (write_go ? 3'd1 : 3'd0);
+      word_valid <= 1'b0;
+    end else if (word_load) begin
+      word_valid <= 1'b1;
+    end else if (write_go) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (word_load) begin
+      word_address <= beat_address + {10'd0, pack_split};
+      word_last <= pack_split && write_last;
+      word_slot <= write_slot;
     end
   end
 
@@ -201,9 +231,9 @@ module ldpc_defer_mem (
       filled_pending <= 1'b0;
       filled_pending_slot <= 5'd0;
     end else begin
-      last_written <= write_go && head_last;
-      if (write_go && head_last)
-        last_written_slot <= queue_slot[queue_read_pointer];
+      last_written <= write_go && word_last;
+      if (write_go && word_last)
+        last_written_slot <= word_slot;
       if (last_written) begin
         filled_pending <= 1'b1;
         filled_pending_slot <= last_written_slot;
@@ -233,14 +263,12 @@ module ldpc_defer_mem (
   always @(posedge clk) begin
     for (m = 0; m < 8; m = m + 1) begin
       if (write_go && write_macro == m[2:0])
-        macro_address[m] <= head_address[10:3];
+        macro_address[m] <= word_address[10:3];
       else if (a_first_macro == m[2:0])
         macro_address[m] <= a_word[10:3];
       else
         macro_address[m] <= a_word_next[10:3];
     end
-    if (write_go)
-      macro_write_data <= queue_data[queue_read_pointer];
   end
 
   // Place the eight macros, consecutive words in consecutive macros
@@ -272,14 +300,12 @@ module ldpc_defer_mem (
   reg  [3:0]   tag2_tag;
   reg          tag3_valid;
   reg          tag3_memory;
-  reg  [2:0]   tag3_phase;
   reg  [3:0]   tag3_tag;
-  reg  [255:0] first_word;
-  reg  [255:0] second_word;
+  reg  [287:0] beat;
 
   wire [2:0]   tag2_next_macro = tag2_macro + 3'd1;
-  wire [511:0] word_pair = {second_word, first_word};
-  wire [287:0] word_pair_beat = word_pair[{1'b0, tag3_phase, 5'd0} +: 288];
+  wire [511:0] word_pair = {macro_read_data[tag2_next_macro], macro_read_data[tag2_macro]};
+  wire [287:0] word_pair_beat = word_pair[{1'b0, tag2_phase, 5'd0} +: 288];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -304,19 +330,26 @@ module ldpc_defer_mem (
     tag2_phase <= tag1_phase;
     tag2_tag <= tag1_tag;
     tag3_memory <= tag2_memory;
-    tag3_phase <= tag2_phase;
     tag3_tag <= tag2_tag;
-    if (tag2_valid && tag2_memory) begin
-      first_word <= macro_read_data[tag2_macro];
-      second_word <= macro_read_data[tag2_next_macro];
-    end
   end
 
-  // Extract the beat from its two words. The extraction is left to the
-  // reader's input registers, to save a cycle of load latency.
+  // Extract the beat from its two words at the macro outputs
+  wire         beat_clk;
+
+  ldpc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (tag2_valid && tag2_memory),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
+    beat <= word_pair_beat;
+  end
+
   assign read_data_valid = tag3_valid;
   assign read_data_tag = tag3_tag;
-  assign read_data = tag3_memory ? word_pair_beat : 288'd0;
+  assign read_data = tag3_memory ? beat : 288'd0;
 
 `ifndef SYNTHESIS
   // Check that no macro is read and written in one cycle
@@ -324,8 +357,8 @@ module ldpc_defer_mem (
     if (rst_n) begin
       assert (!(write_go && read_access && (write_macro == a_first_macro || write_macro == a_second_macro)))
       else $error("deferral macro %0d read and written in one cycle", write_macro);
-      assert (!(write_accept && queue_count > 3'd2))
-      else $error("deferral write queue overflow");
+      assert (!(pack_split && !write_valid))
+      else $error("deferral beat withdrawn between its two words");
     end
   end
 `endif

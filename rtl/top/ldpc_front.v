@@ -148,6 +148,7 @@ module ldpc_front (
   ldpc_defer_mem u_defer_mem (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .write_valid     (beat_valid),
     .write_ready     (beat_ready),
     .write_slot      (beat_slot),

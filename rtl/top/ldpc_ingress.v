@@ -164,7 +164,7 @@ module ldpc_ingress (
       queue_read_pointer <= 1'b0;
       queue_write_pointer <= 1'b0;
       queue_count <= 2'd0;
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
       input_in_frame <= 1'b0;
       pending <= 2'd0;
     end else begin
@@ -189,7 +189,7 @@ module ldpc_ingress (
     end
   end
 
-  assign ing_ready = ready_q && rst_n;
+  assign ing_ready = ready_q;
 
   // Ignore the reserved descriptor bit
   /* verilator lint_off UNUSEDSIGNAL */
