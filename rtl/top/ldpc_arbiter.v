@@ -3,6 +3,7 @@
 module ldpc_arbiter (
   input             clk,
   input             rst_n,
+  input             test_mode,
 
   input             arrive_valid,
   output            arrive_ready,
@@ -76,12 +77,11 @@ module ldpc_arbiter (
   localparam [2:0] ID_WAITING = 3'd4;
 
   localparam [2:0] PICK_IDLE = 3'd0;
-  localparam [2:0] PICK_FILTER = 3'd1;
-  localparam [2:0] PICK_HEAD = 3'd2;
-  localparam [2:0] PICK_PARTNER = 3'd3;
-  localparam [2:0] PICK_PLACE = 3'd4;
-  localparam [2:0] PICK_CHECK = 3'd5;
-  localparam [2:0] PICK_COMMIT = 3'd6;
+  localparam [2:0] PICK_HEAD = 3'd1;
+  localparam [2:0] PICK_PARTNER = 3'd2;
+  localparam [2:0] PICK_PLACE = 3'd3;
+  localparam [2:0] PICK_CHECK = 3'd4;
+  localparam [2:0] PICK_COMMIT = 3'd5;
 
   integer i;
 
@@ -89,36 +89,35 @@ module ldpc_arbiter (
   reg  [9:0]   tick_count;
   reg  [23:0]  now;
 
+  wire         tick = tick_count == 10'd1023;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= 10'd0;
       now <= 24'd0;
     end else begin
       tick_count <= tick_count + 10'd1;
-      if (tick_count == 10'd1023)
+      if (tick)
         now <= now + 24'd1;
     end
   end
 
-  function passed(input [23:0] deadline, input [23:0] time_base);
-    reg [23:0] remaining;
-    begin
-      remaining = deadline - time_base;
-      passed = remaining[23] || remaining == 24'd0;
-    end
-  endfunction
-
-  // Open-codeblock table, one entry for each id
+  // Open-codeblock table, one entry for each id. passed_now holds whether
+  // the id's deadline has passed, and passed_next whether it will have passed
+  // after the next tick.
   reg  [2:0]   id_state [0:63];
-  reg  [23:0]  id_deadline [0:63];
-  reg  [4:0]   id_slot [0:63];
+  wire [23:0]  id_deadline [0:63];
   reg  [63:0]  id_retx;
+  reg  [63:0]  passed_now;
+  reg  [63:0]  passed_next;
 
   // Deferral slots
   reg  [17:0]  slot_used;
   reg  [17:0]  slot_deferred;
   reg  [5:0]   slot_owner [0:17];
-  reg  [23:0]  slot_deadline [0:17];
+  wire [23:0]  slot_deadline [0:17];
+  reg  [17:0]  slot_passed_now;
+  reg  [17:0]  slot_passed_next;
   reg  [6:0]   slot_size [0:17];
   reg  [5:0]   slot_rows [0:17];
   reg  [3:0]   slot_limit [0:17];
@@ -148,28 +147,42 @@ module ldpc_arbiter (
   end
 
   // Decode done reads the table in its own cycle
-  assign done_expired = passed(id_deadline[done_id], now);
+  assign done_expired = passed_now[done_id];
   assign done_retx = id_retx[done_id];
 
-  // Expiry scan over the ids
+  // Expiry scan over the ids, with the deferral slot of a deferred id found
+  // by its owner
   reg  [5:0]   scan_id;
   reg          expiry_pending;
   reg  [5:0]   expiry_id;
+  reg  [4:0]   scan_slot;
   wire [2:0]   scan_state = id_state[scan_id];
-  wire         scan_passed = passed(id_deadline[scan_id], now);
+  wire         scan_passed = passed_now[scan_id];
   wire         scan_deferred = scan_state == ID_DEFERRED && scan_passed;
   wire         scan_waiting = scan_state == ID_WAITING && scan_passed;
   wire         scan_room = !(scan_deferred && expiry_pending);
 
+  always @* begin
+    scan_slot = 5'd0;
+    for (i = 0; i < 18; i = i + 1)
+      if (slot_deferred[i] && slot_owner[i] == scan_id)
+        scan_slot = i[4:0];
+  end
+
   // Dispatch pipeline registers
   reg  [2:0]   pick_state;
-  reg  [17:0]  candidates;
-  reg  [23:0]  remaining [0:17];
+  reg          head_valid;
   reg  [4:0]   head;
   reg  [5:0]   head_picked;
+  reg  [23:0]  head_deadline;
+  reg  [6:0]   head_size;
+  reg  [5:0]   head_rows;
+  reg  [3:0]   head_limit;
   reg          partner_valid;
   reg  [4:0]   partner;
   reg  [5:0]   partner_picked;
+  reg  [23:0]  partner_deadline;
+  reg  [3:0]   partner_limit;
   reg  [23:0]  head_remaining;
   reg  [23:0]  partner_remaining;
   reg          place_valid;
@@ -229,32 +242,20 @@ module ldpc_arbiter (
   wire [4:0]   slot_write_index = take_abort ? abort_slot
                                   : take_filled ? filled_slot
                                   : take_arrive ? free_slot
-                                  : id_slot[scan_id];
-  reg          pick_holds;
-
-  always @* begin
-    case (pick_state)
-      PICK_IDLE:
-        pick_holds = slot_deferred[slot_write_index];
-      PICK_FILTER, PICK_HEAD, PICK_PARTNER:
-        pick_holds = candidates[slot_write_index];
-      default:
-        pick_holds = slot_write_index == head || (partner_valid && slot_write_index == partner);
-    endcase
-  end
-
+                                  : scan_slot;
+  wire         pick_holds;
   wire         pick_cancel = slot_write && pick_holds;
 
   // Commit check: both records still used, deferred and owned by the picked
   // ids, neither deadline passed, dispatch still enabled
   wire [5:0]   head_id = head_picked;
-  wire         head_large = slot_size[head] > 7'd48;
+  wire         head_large = head_size > 7'd48;
   wire [5:0]   partner_id = partner_picked;
   wire         head_live = slot_used[head] && slot_deferred[head] && slot_owner[head] == head_picked
-                           && !passed(slot_deadline[head], now);
+                           && !slot_passed_now[head];
   wire         partner_live = !partner_valid
                               || (slot_used[partner] && slot_deferred[partner] && slot_owner[partner] == partner_picked
-                                  && !passed(slot_deadline[partner], now));
+                                  && !slot_passed_now[partner]);
   wire         commit_ok = take_commit && place_valid && head_live && partner_live && cfg_dispatch_en;
 
   // Events and counts
@@ -339,12 +340,9 @@ module ldpc_arbiter (
       // First word
       if (take_arrive && arrive_accept) begin
         id_state[arrive_id] <= ID_ARRIVING;
-        id_deadline[arrive_id] <= arrive_deadline;
-        id_slot[arrive_id] <= free_slot;
         id_retx[arrive_id] <= arrive_state == ID_WAITING;
         slot_used[free_slot] <= 1'b1;
         slot_owner[free_slot] <= arrive_id;
-        slot_deadline[free_slot] <= arrive_deadline;
         slot_size[free_slot] <= arrive_size;
         slot_rows[free_slot] <= arrive_rows;
         slot_limit[free_slot] <= arrive_limit;
@@ -357,8 +355,8 @@ module ldpc_arbiter (
         ev_expired_q <= 1'b1;
       end
       if (take_scan && scan_state == ID_DEFERRED) begin
-        slot_used[id_slot[scan_id]] <= 1'b0;
-        slot_deferred[id_slot[scan_id]] <= 1'b0;
+        slot_used[scan_slot] <= 1'b0;
+        slot_deferred[scan_slot] <= 1'b0;
         expiry_pending <= 1'b1;
         expiry_id <= scan_id;
       end
@@ -399,23 +397,12 @@ module ldpc_arbiter (
   assign time_now = now;
   assign busy_slots = slot_busy;
 
-  reg  [431:0] remaining_flat;
-
-  always @* begin
-    for (i = 0; i < 18; i = i + 1)
-      remaining_flat[24 * i +: 24] = remaining[i];
-  end
-
   // Class and placement of the head
-  reg  [17:0]  partner_set;
   reg          place_found;
   reg  [1:0]   place_core_next;
   reg          place_slot_next;
 
   always @* begin
-    for (i = 0; i < 18; i = i + 1)
-      partner_set[i] = candidates[i] && i[4:0] != head && slot_size[i] == slot_size[head]
-                       && slot_rows[i] == slot_rows[head];
     place_found = 1'b0;
     place_core_next = 2'd0;
     place_slot_next = 1'b0;
@@ -452,57 +439,160 @@ module ldpc_arbiter (
     end
   endfunction
 
-  // Search the snapshot twice, for the head and then for its partner
-  reg  [1:0]   search_wait;
+  // Deadline flags of the ids
+  // A tick moves every next flag to the current one. In the first 64 cycles
+  // after it, one id a cycle takes its next flag from its deadline, and an
+  // arrival sets both of its own flags from the descriptor.
+  wire         refresh = tick_count[9:6] == 4'd0;
+  wire [5:0]   refresh_id = tick_count[5:0];
+  wire         arrive_write = take_arrive && arrive_accept;
+  wire [23:0]  arrive_left = arrive_deadline - now;
+  wire         arrive_passed_now = arrive_left[23] || arrive_left <= {23'd0, tick};
+  wire         arrive_passed_next = arrive_left[23] || arrive_left <= {22'd0, tick, !tick};
+
+  // Read one id's deadline a cycle for the refresh
+  wire [23:0]  refresh_left = id_deadline[refresh_id] - now;
+  wire         refresh_passed = refresh_left[23] || refresh_left <= 24'd1;
+
+  always @(posedge clk) begin
+    if (tick)
+      passed_now <= passed_next;
+    if (refresh)
+      passed_next[refresh_id] <= refresh_passed;
+    if (arrive_write) begin
+      passed_now[arrive_id] <= arrive_passed_now;
+      passed_next[arrive_id] <= arrive_passed_next;
+    end
+  end
+
+  // Keep the same flags for each used deferral record, from its owner
+  always @(posedge clk) begin
+    if (tick)
+      slot_passed_now <= slot_passed_next;
+    for (i = 0; i < 18; i = i + 1) begin
+      if (arrive_write && free_slot == i[4:0]) begin
+        slot_passed_now[i] <= arrive_passed_now;
+        slot_passed_next[i] <= arrive_passed_next;
+      end else if (refresh && slot_used[i] && slot_owner[i] == refresh_id) begin
+        slot_passed_next[i] <= refresh_passed;
+      end
+    end
+  end
+
+  // Keep each id's deadline behind its own clock gate
+  genvar gd;
+
+  generate
+    for (gd = 0; gd < 64; gd = gd + 1) begin : g_deadline
+      wire        deadline_clk;
+      reg  [23:0] deadline;
+
+      ldpc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (arrive_write && arrive_id == gd),
+        .test_mode (test_mode),
+        .gated_clk (deadline_clk)
+      );
+
+      always @(posedge deadline_clk) begin
+        deadline <= arrive_deadline;
+      end
+
+      assign id_deadline[gd] = deadline;
+    end
+
+    for (gd = 0; gd < 18; gd = gd + 1) begin : g_slot_deadline
+      wire        deadline_clk;
+      reg  [23:0] deadline;
+
+      ldpc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (arrive_write && free_slot == gd),
+        .test_mode (test_mode),
+        .gated_clk (deadline_clk)
+      );
+
+      always @(posedge deadline_clk) begin
+        deadline <= arrive_deadline;
+      end
+
+      assign slot_deadline[gd] = deadline;
+    end
+  endgenerate
+
+  // Search the live records twice, for the head and then for its partner.
+  // The search tree takes its snapshot in the first cycle of each search.
+  reg  [2:0]   search_wait;
+  reg  [17:0]  candidates;
+  reg  [17:0]  head_set;
+  reg  [17:0]  partner_set;
+  reg  [431:0] deadline_flat;
   wire         search_found;
   wire [4:0]   search_index;
-  wire [17:0]  search_set = pick_state == PICK_PARTNER ? partner_set : candidates;
+  wire [23:0]  search_deadline;
+
+  always @* begin
+    for (i = 0; i < 18; i = i + 1) begin
+      deadline_flat[24 * i +: 24] = slot_deadline[i];
+      head_set[i] = slot_deferred[i] && !slot_passed_now[i];
+      partner_set[i] = head_set[i] && i[4:0] != head && slot_size[i] == head_size && slot_rows[i] == head_rows;
+    end
+  end
+
+  wire [17:0]  search_set = pick_state == PICK_PARTNER ? partner_set : head_set;
+  wire         searching = pick_state == PICK_HEAD || pick_state == PICK_PARTNER;
+  wire         search_start = searching && search_wait == 3'd0;
+  wire         search_end = searching && search_wait == 3'd5;
+
+  assign pick_holds = search_start ? search_set[slot_write_index] || (pick_state == PICK_PARTNER && slot_write_index == head)
+                      : searching ? candidates[slot_write_index] || (pick_state == PICK_PARTNER && slot_write_index == head)
+                      : head_valid && (slot_write_index == head || (partner_valid && slot_write_index == partner));
 
   ldpc_earliest u_earliest (
-    .clk       (clk),
-    .set       (search_set),
-    .remaining (remaining_flat),
-    .found     (search_found),
-    .index     (search_index)
+    .clk      (clk),
+    .set      (search_set),
+    .deadline (deadline_flat),
+    .found    (search_found),
+    .index    (search_index),
+    .earliest (search_deadline)
   );
 
-  // Dispatch pipeline. Stage 1 takes four steps (snapshot, deadline filter,
-  // head search, partner search for a small head), stage 2 two (place and
-  // remaining time, caps), and stage 3 commits through the table port. Only
-  // one pick is in flight.
+  // Dispatch pipeline. Stage 1 is the two searches, stage 2 takes two steps
+  // (place and remaining time, caps), and stage 3 commits through the table
+  // port. Only one pick is in flight.
   always @(posedge clk) begin
     if (!rst_n) begin
       pick_state <= PICK_IDLE;
-      candidates <= 18'd0;
+      head_valid <= 1'b0;
       partner_valid <= 1'b0;
       place_valid <= 1'b0;
-      search_wait <= 2'd0;
+      search_wait <= 3'd0;
     end else if (pick_cancel) begin
       pick_state <= PICK_IDLE;
+      head_valid <= 1'b0;
       partner_valid <= 1'b0;
     end else begin
-      search_wait <= search_wait + 2'd1;
+      search_wait <= search_wait + 3'd1;
+      if (search_start)
+        candidates <= search_set;
       case (pick_state)
         PICK_IDLE: begin
-          search_wait <= 2'd0;
-          if (cfg_dispatch_en && |slot_deferred) begin
-            candidates <= slot_deferred;
-            for (i = 0; i < 18; i = i + 1)
-              remaining[i] <= slot_deadline[i] - now;
-            pick_state <= PICK_FILTER;
-          end
-        end
-        PICK_FILTER: begin
-          for (i = 0; i < 18; i = i + 1)
-            candidates[i] <= candidates[i] && !remaining[i][23] && remaining[i] != 24'd0;
-          search_wait <= 2'd0;
-          pick_state <= PICK_HEAD;
+          search_wait <= 3'd0;
+          head_valid <= 1'b0;
+          partner_valid <= 1'b0;
+          if (cfg_dispatch_en && |head_set)
+            pick_state <= PICK_HEAD;
         end
         PICK_HEAD: begin
-          if (search_wait == 2'd3) begin
+          if (search_end) begin
+            search_wait <= 3'd0;
+            head_valid <= search_found;
             head <= search_index;
             head_picked <= slot_owner[search_index];
-            partner_valid <= 1'b0;
+            head_deadline <= search_deadline;
+            head_size <= slot_size[search_index];
+            head_rows <= slot_rows[search_index];
+            head_limit <= slot_limit[search_index];
             if (!search_found)
               pick_state <= PICK_IDLE;
             else if (slot_size[search_index] > 7'd48)
@@ -512,10 +602,12 @@ module ldpc_arbiter (
           end
         end
         PICK_PARTNER: begin
-          if (search_wait == 2'd3) begin
-            partner_valid <= !head_large && search_found;
+          if (search_end) begin
+            partner_valid <= search_found;
             partner <= search_index;
             partner_picked <= slot_owner[search_index];
+            partner_deadline <= search_deadline;
+            partner_limit <= slot_limit[search_index];
             pick_state <= PICK_PLACE;
           end
         end
@@ -523,13 +615,13 @@ module ldpc_arbiter (
           place_valid <= place_found;
           place_core <= place_core_next;
           place_slot <= place_slot_next;
-          head_remaining <= slot_deadline[head] - now;
-          partner_remaining <= slot_deadline[partner] - now;
+          head_remaining <= head_deadline - now;
+          partner_remaining <= partner_deadline - now;
           pick_state <= PICK_CHECK;
         end
         PICK_CHECK: begin
-          first_cap <= iteration_cap(slot_limit[head], head_remaining, cfg_iter_shift);
-          second_cap <= iteration_cap(slot_limit[partner], partner_remaining, cfg_iter_shift);
+          first_cap <= iteration_cap(head_limit, head_remaining, cfg_iter_shift);
+          second_cap <= iteration_cap(partner_limit, partner_remaining, cfg_iter_shift);
           pick_state <= place_valid ? PICK_COMMIT : PICK_IDLE;
         end
         default: begin
@@ -565,8 +657,8 @@ module ldpc_arbiter (
       job_core_q <= place_core;
       job_slot_q <= place_slot;
       job_large_q <= head_large;
-      job_size_q <= slot_size[head];
-      job_rows_q <= slot_rows[head];
+      job_size_q <= head_size;
+      job_rows_q <= head_rows;
       job_first_cap_q <= first_cap;
       job_second_cap_q <= partner_valid ? second_cap : 4'd0;
       job_first_id_q <= head_id;

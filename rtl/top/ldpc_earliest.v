@@ -3,59 +3,57 @@
 module ldpc_earliest (
   input            clk,
   input  [17:0]    set,
-  input  [431:0]   remaining,
+  input  [431:0]   deadline,
   output           found,
-  output [4:0]     index
+  output [4:0]     index,
+  output [23:0]    earliest
 );
 
-  // Keep the first of two, or the second when it is strictly earlier
+  // Keep the first of two, or the second when it is strictly earlier. Every
+  // deadline in the set lies less than 2^23 ticks ahead, so the sign of the
+  // difference orders two of them without the time base.
   function [29:0] better(input [29:0] first, input [29:0] second);
-    reg first_valid;
-    reg second_valid;
+    reg earlier;
     begin
-      first_valid = first[29];
-      second_valid = second[29];
-      if (second_valid && (!first_valid || $signed(second[23:0]) < $signed(first[23:0])))
+      earlier = $signed(second[23:0] - first[23:0]) < 0;
+      if (second[29] && (!first[29] || earlier))
         better = second;
       else
         better = first;
     end
   endfunction
 
-  // Candidates as {valid, slot, remaining}
+  // Candidates as {valid, slot, deadline}
   reg  [29:0] entry [0:17];
-  reg  [29:0] group_best [0:5];
-  reg  [29:0] pair_best [0:2];
-  reg  [5:0]  best;
+  reg  [29:0] step1 [0:8];
+  reg  [29:0] step2 [0:4];
+  reg  [29:0] step3 [0:2];
+  reg  [29:0] step4 [0:1];
+  reg  [29:0] best;
   integer n;
 
   always @* begin
     for (n = 0; n < 18; n = n + 1)
-      entry[n] = {set[n], n[4:0], remaining[24 * n +: 24]};
+      entry[n] = {set[n], n[4:0], deadline[24 * n +: 24]};
   end
 
-  // Step 1: six groups of three
+  // Take one compare a step, lower slots first
   always @(posedge clk) begin
-    for (n = 0; n < 6; n = n + 1)
-      group_best[n] <= better(better(entry[3 * n], entry[3 * n + 1]), entry[3 * n + 2]);
+    for (n = 0; n < 9; n = n + 1)
+      step1[n] <= better(entry[2 * n], entry[2 * n + 1]);
+    for (n = 0; n < 4; n = n + 1)
+      step2[n] <= better(step1[2 * n], step1[2 * n + 1]);
+    step2[4] <= step1[8];
+    step3[0] <= better(step2[0], step2[1]);
+    step3[1] <= better(step2[2], step2[3]);
+    step3[2] <= step2[4];
+    step4[0] <= better(step3[0], step3[1]);
+    step4[1] <= step3[2];
+    best <= better(step4[0], step4[1]);
   end
 
-  // Step 2: three pairs of groups
-  always @(posedge clk) begin
-    for (n = 0; n < 3; n = n + 1)
-      pair_best[n] <= better(group_best[2 * n], group_best[2 * n + 1]);
-  end
-
-  // Step 3: the last three
-  wire [29:0] first_two = better(pair_best[0], pair_best[1]);
-  wire        take_third = pair_best[2][29]
-                           && (!first_two[29] || $signed(pair_best[2][23:0]) < $signed(first_two[23:0]));
-
-  always @(posedge clk) begin
-    best <= take_third ? pair_best[2][29:24] : first_two[29:24];
-  end
-
-  assign found = best[5];
-  assign index = best[4:0];
+  assign found = best[29];
+  assign index = best[28:24];
+  assign earliest = best[23:0];
 
 endmodule

@@ -172,6 +172,7 @@ module ldpc_front (
   ldpc_arbiter u_arbiter (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .arrive_valid         (arrive_valid),
     .arrive_ready         (arrive_ready),
     .arrive_id            (arrive_id),
