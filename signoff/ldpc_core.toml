@@ -7,6 +7,14 @@ synth = "build/ldpc_core/1_synth.v"
 def = "build/ldpc_core/6_final.def"
 gds = "build/ldpc_core/6_final.gds"
 
+# Port budgets from the top's floorplan, as the core's constraints derive them
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
