@@ -116,6 +116,7 @@ module ldpc_front (
   ldpc_ingress u_ingress (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .ing_valid       (ing_valid),
     .ing_ready       (ing_ready),
     .ing_llr         (ing_llr),

@@ -3,6 +3,7 @@
 module ldpc_ingress (
   input            clk,
   input            rst_n,
+  input            test_mode,
 
   input            ing_valid,
   output           ing_ready,
@@ -59,10 +60,10 @@ module ldpc_ingress (
   endfunction
 
   // Input queue, two words, so that ing_ready comes from a flop
-  reg  [95:0]  queue_llr [0:1];
-  reg          queue_sop [0:1];
-  reg          queue_eop [0:1];
-  reg  [46:0]  queue_desc [0:1];
+  wire [95:0]  queue_llr [0:1];
+  wire         queue_sop [0:1];
+  wire         queue_eop [0:1];
+  wire [46:0]  queue_desc [0:1];
   reg          queue_read_pointer;
   reg          queue_write_pointer;
   reg  [1:0]   queue_count;
@@ -94,12 +95,15 @@ module ldpc_ingress (
   reg  [287:0] even_lanes;
   reg  [287:0] odd_lanes;
 
-  // Beats waiting for the deferral memory, entry 0 first
-  reg  [1:0]   out_valid;
-  reg  [287:0] out_data [0:1];
-  reg  [1:0]   out_first;
-  reg  [1:0]   out_last;
+  // Beat waiting for the deferral memory, and the odd beat of a large
+  // column still in its lanes
+  reg          out_valid;
+  reg  [287:0] out_data;
+  reg          out_first;
+  reg          out_last;
   reg  [4:0]   out_slot;
+  reg          odd_pending;
+  reg          odd_last;
 
   wire         push = ing_valid && ing_ready;
   wire         head_valid = queue_count != 2'd0;
@@ -116,8 +120,9 @@ module ldpc_ingress (
 
   wire         word_last_of_column = word == last_word;
   wire         word_last_of_block = word_last_of_column && column == last_column;
-  wire         out_free = out_valid == 2'b00 || (out_valid == 2'b01 && beat_ready);
-  wire         load_stall = state == STATE_LOAD && word_last_of_column && !out_free;
+  wire         out_free = !out_valid || beat_ready;
+  wire         load_stall = state == STATE_LOAD
+                            && (odd_pending ? !out_free || word_last_of_column : word_last_of_column && !out_free);
   wire         framing_error = (head_eop && !word_last_of_block) || (word_last_of_block && !head_eop);
 
   // Pop the head
@@ -180,14 +185,31 @@ module ldpc_ingress (
     end
   end
 
-  always @(posedge clk) begin
-    if (push) begin
-      queue_llr[queue_write_pointer] <= ing_llr;
-      queue_sop[queue_write_pointer] <= ing_sop;
-      queue_eop[queue_write_pointer] <= ing_eop;
-      queue_desc[queue_write_pointer] <= {ing_desc[47:24], ing_desc[22:0]};
+  // Load each queue entry through a clock gate
+  genvar ge;
+
+  generate
+    for (ge = 0; ge < 2; ge = ge + 1) begin : g_entry
+      wire         entry_clk;
+      reg  [144:0] entry;
+
+      ldpc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && queue_write_pointer == ge),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= {ing_desc[47:24], ing_desc[22:0], ing_eop, ing_sop, ing_llr};
+      end
+
+      assign queue_llr[ge] = entry[95:0];
+      assign queue_sop[ge] = entry[96];
+      assign queue_eop[ge] = entry[97];
+      assign queue_desc[ge] = entry[144:98];
     end
-  end
+  endgenerate
 
   assign ing_ready = ready_q;
 
@@ -314,8 +336,6 @@ module ldpc_ingress (
       remaining <= size;
       first_column <= 1'b1;
     end else if (pop) begin
-      even_lanes <= even_next;
-      odd_lanes <= odd_next;
       if (word_last_of_column) begin
         word <= 3'd0;
         column <= column + 6'd1;
@@ -328,32 +348,64 @@ module ldpc_ingress (
     end
   end
 
-  // Hand finished columns to the deferral memory
+  // Load the lanes and the output beat through clock gates
+  wire lanes_clk;
+  wire out_clk;
   wire column_done = state == STATE_LOAD && pop && word_last_of_column && !framing_error;
+  wire out_load = out_free && (odd_pending || column_done);
 
+  ldpc_clock_gate u_lanes_gate (
+    .clk       (clk),
+    .enable    (state == STATE_LOAD && pop),
+    .test_mode (test_mode),
+    .gated_clk (lanes_clk)
+  );
+
+  ldpc_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  always @(posedge lanes_clk) begin
+    even_lanes <= even_next;
+    odd_lanes <= odd_next;
+  end
+
+  always @(posedge out_clk) begin
+    out_data <= odd_pending ? odd_lanes : even_next;
+  end
+
+  // Hand finished columns to the deferral memory, the odd beat of a large
+  // column in the cycle after its even beat leaves
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 2'b00;
-    end else if (column_done) begin
-      out_valid <= large_class ? 2'b11 : 2'b01;
-      out_data[0] <= even_next;
-      out_data[1] <= odd_next;
-      out_first <= {1'b0, first_column};
-      out_last <= large_class ? {word_last_of_block, 1'b0} : {1'b0, word_last_of_block};
-      out_slot <= slot;
-    end else if (beat_ready && out_valid[0]) begin
-      out_valid <= {1'b0, out_valid[1]};
-      out_data[0] <= out_data[1];
-      out_first <= {1'b0, out_first[1]};
-      out_last <= {1'b0, out_last[1]};
+      out_valid <= 1'b0;
+      odd_pending <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= 1'b1;
+      if (odd_pending) begin
+        odd_pending <= 1'b0;
+        out_first <= 1'b0;
+        out_last <= odd_last;
+      end else begin
+        odd_pending <= large_class;
+        odd_last <= word_last_of_block;
+        out_first <= first_column;
+        out_last <= !large_class && word_last_of_block;
+        out_slot <= slot;
+      end
+    end else if (beat_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
-  assign beat_valid = out_valid[0];
+  assign beat_valid = out_valid;
   assign beat_slot = out_slot;
-  assign beat_first = out_first[0];
-  assign beat_last = out_last[0];
-  assign beat_data = out_data[0];
+  assign beat_first = out_first;
+  assign beat_last = out_last;
+  assign beat_data = out_data;
 
   assign arrive_valid = arrive_valid_q;
   assign arrive_id = arrive_id_q;
