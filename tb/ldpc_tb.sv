@@ -185,9 +185,17 @@ module ldpc_tb;
     cycle <= cycle + 1;
   end
 
-  // Track the time base: ticks of 1,024 core cycles from the end of rst_core_n
+  // Copy the top's register on rst_core_n. The core reset acts at every edge
+  // where this copy is low, from the second edge with rst_core_n low to the
+  // first edge after rst_core_n is sampled high.
+  logic rst_core_registered = 1'b0;
   always @(posedge clk_core) begin
-    if (!rst_core_n)
+    rst_core_registered <= rst_core_n;
+  end
+
+  // Track the time base: ticks of 1,024 core cycles from the end of the core reset
+  always @(posedge clk_core) begin
+    if (!rst_core_registered)
       core_cycles <= 0;
     else
       core_cycles <= core_cycles + 1;
@@ -216,7 +224,7 @@ module ldpc_tb;
   bit core_reset_request = 1'b0;
   bit core_release_request = 1'b0;
   int release_unit = -1;
-  bit check_first_word = 1'b0;
+  int first_word_edge = 0;
   logic [31:0] ingress_random = 32'h1234_5678;
   int stall_limit = 0;
   int stall_count = 0;
@@ -267,14 +275,17 @@ module ldpc_tb;
     bit transfer;
     bit present;
     logic [63:0] entry;
-    transfer = ing_valid && ing_ready && rst_core_n;
+    transfer = ing_valid && ing_ready && rst_core_registered;
 
-    // Check the word offered in the first cycle after reset
-    if (check_first_word) begin
-      check_first_word = 1'b0;
-      if (ing_ready !== 1'b1)
-        fail("ing_ready is low in the first cycle after rst_core_n");
-    end
+    // Check the word offered in the first cycle after rst_core_n: it waits
+    // out the reset's last edge and must be taken at the second edge
+    if (first_word_edge == 1 && ing_ready !== 1'b0)
+      fail("the word offered in the first cycle after rst_core_n was taken at the first edge, while the core reset still acts");
+    if (first_word_edge == 2 && (ing_valid !== 1'b1 || ing_ready !== 1'b1))
+      fail($sformatf("the word offered in the first cycle after rst_core_n was not taken at the second edge: ing_valid %b ing_ready %b",
+        ing_valid, ing_ready));
+    if (first_word_edge > 0)
+      first_word_edge = first_word_edge == 2 ? 0 : first_word_edge + 1;
 
     // Account for the accepted word
     if (transfer) begin
@@ -290,7 +301,7 @@ module ldpc_tb;
 
     // Stall watch: any word under a set limit, and words after the first
     // always under the limit for a codeblock in progress
-    if (ing_valid && !ing_ready && rst_core_n) begin
+    if (ing_valid && !ing_ready && rst_core_registered) begin
       stall_count++;
       if (stall_limit > 0 && stall_count == stall_limit)
         fail($sformatf("ing_ready held low for %0d cycles on unit %0d word %0d", stall_limit, current_unit, word_index));
@@ -304,16 +315,24 @@ module ldpc_tb;
       stall_count = 0;
     end
 
-    if (core_reset_request) begin
-      // Assert rst_core_n and drop all traffic
-      core_reset_request = 1'b0;
-      rst_core_n <= 1'b0;
+    // Drop all traffic once rst_core_n is sampled low
+    if (!rst_core_n) begin
       send_queue.delete();
       current_unit = -1;
       ing_valid <= 1'b0;
       ing_sop <= 1'b0;
       ing_eop <= 1'b0;
-    end else if (core_release_request) begin
+    end
+
+    // Assert rst_core_n and keep offering words until it is sampled low.
+    // A word taken at that first edge belongs to a codeblock that the reset
+    // drops, so no record is expected for it.
+    if (core_reset_request) begin
+      core_reset_request = 1'b0;
+      rst_core_n <= 1'b0;
+    end
+
+    if (core_release_request) begin
       // Release rst_core_n with a word offered at once
       core_release_request = 1'b0;
       rst_core_n <= 1'b1;
@@ -328,7 +347,7 @@ module ldpc_tb;
         ing_desc <= word_mem[word_index][143:96];
         ing_sop <= word_mem[word_index][144];
         ing_eop <= word_mem[word_index][145];
-        check_first_word = 1'b1;
+        first_word_edge = 1;
       end
     end else if (rst_core_n && (!ing_valid || transfer)) begin
       // Offer the next word
@@ -407,7 +426,7 @@ module ldpc_tb;
   longint unit_done [UNITS_MAX];
 
   // Previous-edge samples for the hold rule
-  logic past_rst_core_n = 1'b0;
+  logic past_rst_core_registered = 1'b0;
   logic past_egr_valid = 1'b0;
   logic past_egr_ready = 1'b0;
   logic [127:0] past_egr_data = '0;
@@ -428,17 +447,17 @@ module ldpc_tb;
     int id;
     int difference;
 
-    if (!rst_core_n) begin
-      // Reset drops every open codeblock and any record in flight
+    if (!rst_core_registered) begin
+      // Drop every open codeblock and any record in flight
       for (int queue_id = 0; queue_id < 64; queue_id++)
         expect_queue[queue_id].delete();
       outstanding = 0;
       record_unit = -1;
-      if (armed && !past_rst_core_n) begin
+      if (armed) begin
         if (ing_ready !== 1'b0)
-          fail("ing_ready is not low while rst_core_n is asserted");
+          fail("ing_ready is not low while the core reset acts");
         if (egr_valid !== 1'b0)
-          fail("egr_valid is not low while rst_core_n is asserted");
+          fail("egr_valid is not low while the core reset acts");
       end
     end else if (armed) begin
       // Control outputs are never unknown
@@ -448,7 +467,7 @@ module ldpc_tb;
         fail($sformatf("unknown egress framing or status: sop %b eop %b status %h", egr_sop, egr_eop, egr_status));
 
       // Held valid keeps its data
-      if (past_rst_core_n && past_egr_valid && !past_egr_ready) begin
+      if (past_rst_core_registered && past_egr_valid && !past_egr_ready) begin
         if (egr_valid !== 1'b1)
           fail("egr_valid dropped before its beat was accepted");
         else if (egr_data !== past_egr_data || egr_sop !== past_egr_sop || egr_eop !== past_egr_eop || egr_status !== past_egr_status)
@@ -521,7 +540,7 @@ module ldpc_tb;
       end
     end
 
-    past_rst_core_n <= rst_core_n;
+    past_rst_core_registered <= rst_core_registered;
     past_egr_valid <= egr_valid === 1'b1;
     past_egr_ready <= egr_ready;
     past_egr_data <= egr_data;
@@ -1041,7 +1060,11 @@ module ldpc_tb;
       @(posedge clk_core);
     axi_write(12'h004, 32'h3, 4'hF, 0, 0, 0);
     k_seen = int'(edge_cycle - (write_cycle + 1));
-    race_lead = race_lead + k_target - k_seen;
+
+    // Correct the lead in whole clk_ctrl cycles only. The write data is taken
+    // on clk_ctrl edges, so one of the two parities of k cannot be reached,
+    // and an odd correction would make the aim alternate between them.
+    race_lead = race_lead + 2 * ((k_target - k_seen) / 2);
 
     // Records, counters and the interrupt
     wait_records(WAIT_LIMIT_RACE);

@@ -964,6 +964,25 @@ def reset():
     case.wait_records()
     case.check_counters()
     case.check_idle()
+
+    # a core reset with two records held at egress and a codeblock arriving
+    case.note("rst_core_n on held records")
+    case.egress(3)
+    held = [case.codeblock(8, 4, seed=8400 + n, snr=5.0, limit=4, quiet=True)[0] for n in range(2)]
+    case.send(held)
+    case.cycles(1500)
+    arriving, _, _ = case.codeblock(96, 42, seed=8410, snr=2.0, limit=6, quiet=True)
+    case.send([arriving])
+    case.cycles(100)
+    case.command(RST_CORE_ON)
+    case.cycles(4)
+    case.reset_counts()
+    case.egress(0)
+    first, _, _ = case.codeblock(48, 8, seed=8420, snr=2.0, limit=6)
+    case.command(RST_CORE_OFF, b=first + 1)
+    case.wait_records()
+    case.check_counters()
+    case.check_idle()
     return case
 
 
