@@ -169,7 +169,7 @@ module ldpc_ingress (
       queue_read_pointer <= 1'b0;
       queue_write_pointer <= 1'b0;
       queue_count <= 2'd0;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
       input_in_frame <= 1'b0;
       pending <= 2'd0;
     end else begin

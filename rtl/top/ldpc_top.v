@@ -53,6 +53,8 @@ module ldpc_top (
   reg       rst_collector_q;
   reg       rst_egress_q;
   reg       rst_counters_q;
+  reg       rst_ingress_port_q;
+  reg       rst_egress_port_q;
 
   always @(posedge clk_core) begin
     rst_cores_q <= {4{rst_core_n}};
@@ -60,7 +62,20 @@ module ldpc_top (
     rst_collector_q <= rst_core_n;
     rst_egress_q <= rst_core_n;
     rst_counters_q <= rst_core_n;
+    rst_ingress_port_q <= rst_core_n;
+    rst_egress_port_q <= rst_core_n;
   end
+
+  // Hold the two codeblock ports while the reset acts
+  // The units' own flops follow the reset one cycle after their copy of it,
+  // so each port is gated by a copy that drives nothing else. The ports are
+  // then low from the second edge with rst_core_n low, and the ingress, whose
+  // ready resets high, takes a word at the second edge after release.
+  wire front_ing_ready;
+  wire egress_valid;
+
+  assign ing_ready = front_ing_ready & rst_ingress_port_q;
+  assign egr_valid = egress_valid & rst_egress_port_q;
 
   // Front end to cores
   wire [3:0]    cb_in_valid;
@@ -122,7 +137,7 @@ module ldpc_top (
     .rst_n             (rst_front_q),
     .test_mode         (test_mode),
     .ing_valid         (ing_valid),
-    .ing_ready         (ing_ready),
+    .ing_ready         (front_ing_ready),
     .ing_llr           (ing_llr),
     .ing_sop           (ing_sop),
     .ing_eop           (ing_eop),
@@ -275,7 +290,7 @@ module ldpc_top (
     .read_buffer      (read_buffer),
     .read_word        (read_word),
     .read_data        (read_data),
-    .egr_valid        (egr_valid),
+    .egr_valid        (egress_valid),
     .egr_ready        (egr_ready),
     .egr_data         (egr_data),
     .egr_sop          (egr_sop),
