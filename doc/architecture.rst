@@ -316,6 +316,68 @@ schedule as built, with the holds of the interlocks, are in the schedule page
 (``doc/schedule.rst``). The workload run of the testbench measures the
 figure.
 
+Floorplan
+---------
+
+The core
+~~~~~~~~
+
+The core is a 3:2 rectangle with its long side north to south, at 48%
+utilization (cells, taps and macros over the core area), routed on M1 to M6.
+Its size follows from the first synthesis: about 14,400 um2 of cells once the
+flops are scan flops, and 21,067 um2 of memories (15 macros of 16.72 x 84
+um). At 48% that is a core of 220.32 x 330.48 um, larger than the plan's 205 x
+308 um because the V2C buffer alone holds about 9,800 flops.
+
+The core is lane-sliced in three bands, north to south, each holding a
+16-lane group and its five memories: one macro of each posterior bank and
+three C2V macros. The memories stand at the band's west and east edges,
+mirrored so that their pins (all on one M4 edge) face the lane slice between
+them, with a 4.32 um pin-escape channel beside every pin edge. The three
+bands need 3 x (84 + 3.24) um and the north strip at least 30 um, 292 um in
+all, so they fit the 330.48 um height. The control, the schedule ROMs and the
+ports sit in the strip along the north edge, where the load and read-out
+ports face the top.
+
+The top
+~~~~~~~
+
+The top is a comb of 922.32 x 505.44 um, routed to M7. The four cores stand
+in a row along the south edge, west to east, with plain channels of 10.8 um
+between them, within the 12 um that the specification allows. A band of 162
+um along the north edge holds the top's logic and memories under its pins:
+the eight deferral memories and the packer under the ingress pins at the
+west, the collector's two memories, the CRC and the egress under the egress
+pins in the middle, and the arbiter and the AXI4-Lite slave under their pins
+at the east. The band is deep enough for the deferral memories (84 um) and for
+the load and read-out buses of the four cores, about 1,700 wires that run east
+to west. Every wide interface sits on the north edge, west to east in the
+rate dematcher's order: ingress, egress, AXI4-Lite.
+
+Port budgets
+~~~~~~~~~~~~
+
+The core's port budgets follow from the top's floorplan. A top register that
+drives a core pin lies at most about 280 um of wire away, about 170 ps at SS,
+so with its clock-to-output and the skew between levels an input arrives at
+about 27% of the period, and is budgeted at 30%. The collector, up to about
+500 um from core 0 or core 3, takes the read-out through a four-way select,
+so the core's outputs get 50%. The core's clock insertion delay is budgeted
+at 200 ps at SS, since the top's tree reaches the four clock pins in about
+250 ps and its own registers in about 450 ps.
+
+Power
+~~~~~
+
+The core's grid runs on M1 to M6: M1 and M2 rails, M5 straps at a 3.24 um
+pitch over the whole core that join the memories' M4 stripes, and M6 straps
+that carry the supply pins. The kit's 5.4 um M5 pitch gave an estimated 1.18%
+drop at SS in the placed core, over its 0.9% share, and 3.24 um gave 0.75%.
+The top adds M7 straps over the die and joins the cores' M6 pins. The
+specification's 3% a rail is shared out as 1.0% in the core and 2.0% in the
+top, and the base revision aims at 0.9% and 1.8% to leave room for the final
+revision's faster clock.
+
 Clocks, resets and modes
 ------------------------
 
