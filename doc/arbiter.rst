@@ -134,11 +134,21 @@ the commit except by the cases above, because with one pick in flight no
 other commit can take a core slot or change a class in the meantime, and a
 core slot only ever becomes free behind the pick's back.
 
-Stage 1 and stage 2 may each take more than one cycle (an earliest-deadline
-search over 18 records does not fit in one 980 ps cycle). The model holds
-stage 3 for as long as the port is busy, so it already checks picks that are
-older than three cycles. Keep the cancel on writes in every stage, the
-one-pick rule and the commit check, and the timing of the stages is free.
+Stage 1 takes six cycles for each search: a snapshot, and then one compare a
+cycle over 18, 9, 5, 3 and 2 records. A small head searches twice, once for
+itself and once for its partner. Deadlines are compared by the sign of their
+difference, which orders any two that have not passed. The model holds stage
+3 for as long as the port is busy, so it already checks picks that are older
+than three cycles. The cancel on writes in every stage, the one-pick rule and
+the commit check are kept, and the timing of the stages is free.
+
+Each id and each used deferral record keeps two flags: deadline passed now,
+and deadline passed after the next tick. A tick moves the second flag to the
+first, and in the 64 cycles after it one id a cycle takes its second flag
+from its deadline. The expiry scan, stage 1, the commit check and decode done
+read these flags, and the expiry scan finds a deferred id's record by its
+owner. The models take a deadline's passing as one event, so they cover these
+flags as they cover any other timing of that event.
 
 Records
 -------
