@@ -20,9 +20,9 @@ State
 ================== ======= ========================================= ==============================
 table              entries fields                                    written by
 ================== ======= ========================================= ==============================
-codeblock entries  64      state, deferral slot, deadline, retx      table events, commit
+codeblock entries  64      state, deadline, passed flags, retx       table events, commit
 deferral records   18      used, deferred, owner id, deadline, Z,    table events, commit, load done
-                           R, iteration limit
+                           R, iteration limit, passed flags
 core slots         8       busy, id of each half, half present       commit, decode done
 core class         4       small or large                            commit
 ================== ======= ========================================= ==============================
