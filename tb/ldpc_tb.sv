@@ -38,6 +38,7 @@ module ldpc_tb;
   localparam int OP_ORDER = 'h16;
   localparam int OP_POLL = 'h17;
   localparam int OP_RACE = 'h18;
+  localparam int OP_RECORDS = 'h19;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -136,6 +137,8 @@ module ldpc_tb;
   logic [127:0] cmd_mem [CMDS_MAX];
   logic [255:0] note_mem [NOTES_MAX];
   string test_name = "workload";
+  string case_problems [$];
+  int records_expected = -1;
 
   // Bench state
   int errors = 0;
@@ -1225,6 +1228,7 @@ module ldpc_tb;
         OP_AXI_RW: axi_read_write(a[11:0], b, c, d);
         OP_POLL: poll_register(a[11:0], b, c, int'(d));
         OP_RACE: dispatch_race(int'(signed'(a)), int'(b), int'(c), d[0]);
+        OP_RECORDS: $display("bench: at least %0d records expected", b);
         OP_ORDER: begin
           if (unit_done[b] == 0 || unit_done[c] == 0 || unit_done[b] > unit_done[c])
             fail($sformatf("record of unit %0d (cycle %0d) should leave before that of unit %0d (cycle %0d)",
@@ -1233,6 +1237,98 @@ module ldpc_tb;
         default: fail($sformatf("unknown command %h at line %0d of the case", op, index));
       endcase
     end
+  endtask
+
+  // Case loading
+
+  function automatic bit known_run(input string name);
+    case (name)
+      "workload", "small", "rows", "early", "harq", "backpressure", "axi", "reset", "framing", "deadline", "pairs":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // Count the data lines of a hex file, -1 when it cannot be opened
+  function automatic int count_entries(input string path);
+    int file;
+    int entries;
+    int position;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    entries = 0;
+    while ($fgets(line, file) > 0) begin
+      position = 0;
+      while (position < line.len() && (line[position] == " " || line[position] == "\t" || line[position] == "\n"
+                                        || line[position] == "\r"))
+        position++;
+      if (position < line.len() && line[position] != "/")
+        entries++;
+    end
+    $fclose(file);
+    return entries;
+  endfunction
+
+  task automatic check_file(input string path, input int limit, output int entries);
+    entries = count_entries(path);
+    if (entries < 0)
+      case_problems.push_back($sformatf("cannot read %s", path));
+    else if (entries == 0)
+      case_problems.push_back($sformatf("%s holds no entries", path));
+    else if (entries > limit)
+      case_problems.push_back($sformatf("%s holds %0d entries, more than the bench's %0d", path, entries, limit));
+  endtask
+
+  // Find the end command and the record count among the commands read
+  task automatic check_commands(input string path, input int entries);
+    int op;
+    int end_index;
+    end_index = -1;
+    for (int index = 0; index < entries; index++) begin
+      op = int'(cmd_mem[index][127:120]);
+      if (op == OP_END) begin
+        end_index = index;
+        break;
+      end
+      if (op == OP_RECORDS) begin
+        if (records_expected >= 0)
+          case_problems.push_back($sformatf("%s states its record count twice", path));
+        records_expected = int'(cmd_mem[index][95:64]);
+      end
+    end
+    if (end_index < 0)
+      case_problems.push_back($sformatf("%s has no end command, so it may be cut short", path));
+    else if (end_index == 0)
+      case_problems.push_back($sformatf("%s holds no command", path));
+    if (end_index != 0 && records_expected < 0)
+      case_problems.push_back($sformatf("%s states no record count", path));
+  endtask
+
+  task automatic load_case(input string prefix);
+    int word_count;
+    int unit_count;
+    int beat_count;
+    int command_count;
+    int note_count;
+    check_file({prefix, "_words.hex"}, WORDS_MAX, word_count);
+    check_file({prefix, "_units.hex"}, UNITS_MAX, unit_count);
+    check_file({prefix, "_beats.hex"}, BEATS_MAX, beat_count);
+    check_file({prefix, "_cmds.hex"}, CMDS_MAX, command_count);
+    check_file({prefix, "_notes.hex"}, NOTES_MAX, note_count);
+    if (case_problems.size() > 0)
+      return;
+    $readmemh({prefix, "_words.hex"}, word_mem);
+    $readmemh({prefix, "_units.hex"}, unit_mem);
+    $readmemh({prefix, "_beats.hex"}, beat_mem);
+    $readmemh({prefix, "_cmds.hex"}, cmd_mem);
+    $readmemh({prefix, "_notes.hex"}, note_mem);
+    check_commands({prefix, "_cmds.hex"}, command_count);
+    if (case_problems.size() == 0)
+      $display("bench: case %s: %0d words, %0d units, %0d beats, %0d commands, at least %0d records",
+        prefix, word_count, unit_count, beat_count, command_count, records_expected);
   endtask
 
   // Main sequence
@@ -1248,12 +1344,20 @@ module ldpc_tb;
       cmd_mem[index] = '0;
     for (int index = 0; index < UNITS_MAX; index++)
       unit_done[index] = 0;
-    $readmemh({prefix, "_words.hex"}, word_mem);
-    $readmemh({prefix, "_units.hex"}, unit_mem);
-    $readmemh({prefix, "_beats.hex"}, beat_mem);
-    $readmemh({prefix, "_cmds.hex"}, cmd_mem);
-    $readmemh({prefix, "_notes.hex"}, note_mem);
     $display("bench: test %s, clk_core period %f ns", test_name, period_ns);
+
+    // Refuse a run whose case cannot be read or is empty
+    if (!known_run(test_name))
+      case_problems.push_back($sformatf("unknown test name '%s'", test_name));
+    else
+      load_case(prefix);
+    if (case_problems.size() > 0) begin
+      foreach (case_problems[index])
+        $display("bench: %s", case_problems[index]);
+      fail($sformatf("test %s cannot run: %s", test_name, case_problems[0]));
+      $display("BENCH FAIL: %0d problems with the case, nothing checked", case_problems.size());
+      $finish;
+    end
 
     // Hold both resets for 16 core cycles, then release them
     rst_core_n = 1'b0;
@@ -1273,7 +1377,14 @@ module ldpc_tb;
     if (outstanding > 0 || record_unit >= 0)
       fail($sformatf("test ended with records still expected for ids%s", pending_ids()));
     $display("bench: longest ing_ready stall %0d cycles on a first word, %0d inside a codeblock", longest_first_stall, longest_inside_stall);
-    $display("bench: %0d records checked, %0d units sent, %0d errors", records_done, units_sent, errors);
+    $display("bench: %0d records checked, at least %0d expected, %0d units sent, %0d errors", records_done,
+      records_expected, units_sent, errors);
+
+    // A run that checked fewer records than its case expects has not run
+    if (records_done == 0 && records_expected > 0)
+      fail($sformatf("no record was checked, the case expects at least %0d", records_expected));
+    else if (records_done < records_expected)
+      fail($sformatf("only %0d records were checked, the case expects at least %0d", records_done, records_expected));
     if (errors == 0)
       $display("BENCH PASS");
     else

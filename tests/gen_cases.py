@@ -37,6 +37,7 @@ AXI_RW = 0x15
 ORDER = 0x16
 POLL = 0x17
 RACE = 0x18
+RECORDS = 0x19
 
 # Registers
 ID = 0x000
@@ -84,6 +85,8 @@ class Case:
         self.counts = dict(arrived=0, ack=0, nack=0, expired=0, dropped=0, retx=0)
         self.busy = set()
         self.waiting = set()
+        self.records = 0
+        self.pending = 0
         self.command(WATCHDOG, b=watchdog)
 
     # Units and ids
@@ -154,7 +157,23 @@ class Case:
     # Commands
 
     def command(self, op, a=0, b=0, c=0, d=0):
+        self.count_records(op, b, c)
         self.commands.append((op, a & 0xFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF, d & 0xFFFFFFFF))
+
+    def count_records(self, op, b, c):
+        """Count the records that must be checked. A record still open when
+        rst_core_n is asserted may or may not leave, so it is not counted."""
+        if op == SEND:
+            self.pending += sum(1 for unit in range(b, b + c) if self.units[unit]["beats"])
+        elif op == W1C_RACE and self.units[c]["beats"]:
+            self.pending += 1
+        elif op == RST_CORE_OFF and b > 0 and self.units[b - 1]["beats"]:
+            self.pending += 1
+        elif op == RST_CORE_ON:
+            self.pending = 0
+        elif op in (WAIT_RECORDS, RACE):
+            self.records += self.pending + (c if op == RACE else 0)
+            self.pending = 0
 
     def note(self, text):
         if len(text) > 32:
@@ -241,7 +260,10 @@ class Case:
     # Output
 
     def write_files(self, folder):
+        self.records += self.pending
+        self.pending = 0
         self.command(END)
+        self.commands.insert(1, (RECORDS, 0, self.records, 0, 0))
         with open(folder / f"{self.name}_words.hex", "w") as out:
             out.write(HEADER + "\n")
             for word in self.words:
@@ -273,7 +295,7 @@ class Case:
                 or len(self.commands) > 4096 or len(self.notes) > 512:
             raise ValueError(f"{self.name} overflows the bench's tables")
         print(f"{self.name}: {len(self.units)} units, {len(self.words)} words, {len(self.beats)} beats, "
-              f"{len(self.commands)} commands")
+              f"{len(self.commands)} commands, at least {self.records} records")
 
 
 def _runs(units):
