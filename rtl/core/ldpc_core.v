@@ -866,35 +866,48 @@ module ldpc_core (
 
   wire s5_out_first = s5_first && (!s5_both || !s5_half);
 
+  wire [52:0] next_head;
+  wire [17:0] next_status;
+  wire [17:0] head_status;
+
   ldpc_output_buffer u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .push      (s5_valid && s5_readout),
-    .push_data ({s5_last && s5_final, s5_last, s5_out_first, s5_half, s5_slot, s5_bits}),
-    .pop       (out_pop),
-    .valid     (out_valid),
-    .head      (out_head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .push        (s5_valid && s5_readout),
+    .push_data   ({s5_last && s5_final, s5_last, s5_out_first, s5_half, s5_slot, s5_bits}),
+    .pop         (out_pop),
+    .valid       (out_valid),
+    .head        (out_head),
+    .next_head   (next_head),
+    .next_status (next_status),
+    .head_status (head_status)
   );
 
   assign out_pop = out_valid && cb_out_ready;
   assign released[0] = out_pop && out_head[52] && !out_head[48];
   assign released[1] = out_pop && out_head[52] && out_head[48];
 
-  wire out_slot = out_head[48];
-  wire out_half = out_head[49];
-  wire out_cb = small_class[out_slot] && out_half;
+  // Take the codeblock fields as the beat enters the head register. They stay
+  // fixed from the slot's read-out until its last beat has left.
+  wire next_slot = next_head[48];
+  wire next_cb = small_class[next_slot] && next_head[49];
+  wire unused_next = &{1'b0, next_head[52:50], next_head[47:0]};
 
+  assign next_status[5:0] = next_cb ? id1[next_slot] : id0[next_slot];
+  assign next_status[9:6] = next_cb ? iterations1[next_slot] : iterations0[next_slot];
+  assign next_status[10] = next_cb ? early1[next_slot] : early0[next_slot];
+  assign next_status[17:11] = lifting[next_slot];
+
+  // status from the head register
   assign cb_out_valid = out_valid;
   assign cb_out_bits = out_head[47:0];
-  assign cb_out_status[5:0] = out_cb ? id1[out_slot] : id0[out_slot];
-  assign cb_out_status[9:6] = out_cb ? iterations1[out_slot] : iterations0[out_slot];
-  assign cb_out_status[10] = out_cb ? early1[out_slot] : early0[out_slot];
+  assign cb_out_status[10:0] = head_status[10:0];
   assign cb_out_status[11] = out_head[50];
   assign cb_out_status[12] = out_head[51];
-  assign cb_out_status[13] = out_half;
-  assign cb_out_status[20:14] = lifting[out_slot];
-  assign cb_out_status[21] = out_slot;
+  assign cb_out_status[13] = out_head[49];
+  assign cb_out_status[20:14] = head_status[17:11];
+  assign cb_out_status[21] = out_head[48];
   assign cb_out_status[23:22] = 2'b00;
 
   // scan chains are stitched in the layout

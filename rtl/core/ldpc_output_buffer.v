@@ -8,16 +8,31 @@ module ldpc_output_buffer (
   input  [52:0] push_data,
   input         pop,
   output        valid,
-  output [52:0] head
+  output [52:0] head,
+  output [52:0] next_head,
+  input  [17:0] next_status,
+  output [17:0] head_status
 );
 
-  localparam DEPTH = 20;
+  // The queue behind the head register takes one entry less than the 20 beats
+  // that read-out passes reserve.
+  localparam DEPTH = 19;
 
-  reg [4:0] write_pointer;
-  reg [4:0] read_pointer;
-  reg [4:0] fill;
+  reg [4:0]  write_pointer;
+  reg [4:0]  read_pointer;
+  reg [4:0]  fill;
+  reg        head_valid;
+  reg [52:0] head_q;
+  reg [17:0] head_status_q;
 
   wire [DEPTH*53-1:0] entries;
+
+  // head register load, from the queue or straight from the push
+  wire advance = !head_valid || pop;
+  wire from_queue = advance && fill != 5'd0;
+  wire bypass = advance && fill == 5'd0 && push;
+  wire queue_push = push && !bypass;
+  wire load = from_queue || bypass;
 
   // pointers and fill level
   always @(posedge clk) begin
@@ -26,11 +41,11 @@ module ldpc_output_buffer (
       read_pointer  <= 5'd0;
       fill          <= 5'd0;
     end else begin
-      if (push)
+      if (queue_push)
         write_pointer <= (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
-      if (pop)
+      if (from_queue)
         read_pointer <= (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
-      fill <= fill + {4'd0, push} - {4'd0, pop};
+      fill <= fill + {4'd0, queue_push} - {4'd0, from_queue};
     end
   end
 
@@ -42,7 +57,7 @@ module ldpc_output_buffer (
 
       ldpc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push && write_pointer == slot),
+        .enable    (queue_push && write_pointer == slot),
         .test_mode (test_mode),
         .gated_clk (entry_clk)
       );
@@ -57,7 +72,6 @@ module ldpc_output_buffer (
     end
   endgenerate
 
-  assign valid = (fill != 5'd0);
   reg [52:0] selected;
   integer   index;
 
@@ -68,12 +82,33 @@ module ldpc_output_buffer (
       selected = selected | ({53{read_pointer == index[4:0]}} & entries[index*53 +: 53]);
   end
 
-  assign head = selected;
+  assign next_head = (fill != 5'd0) ? selected : push_data;
+
+  // head register
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else if (advance)
+      head_valid <= load;
+  end
+
+  // Load the head with a plain enable rather than a gated clock, because the
+  // enable follows the core's cb_out_ready input late in the cycle.
+  always @(posedge clk) begin
+    if (load) begin
+      head_q        <= next_head;
+      head_status_q <= next_status;
+    end
+  end
+
+  assign valid = head_valid;
+  assign head = head_q;
+  assign head_status = head_status_q;
 
   // space is reserved before a read-out pass starts
   always @(posedge clk) begin
     if (rst_n)
-      assert (!(push && !pop && fill == DEPTH));
+      assert (!(queue_push && !from_queue && fill == DEPTH));
   end
 
 endmodule

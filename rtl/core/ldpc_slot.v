@@ -148,19 +148,26 @@ module ldpc_slot #(
     .count     (fill)
   );
 
-  assign in_ready = (state == FREE) || (beats_left != 7'd0 && fill != 3'd4);
   assign load_ready = (available >= 3'd2);
+
+  // beats still to come
+  reg [6:0] beats_left_next;
+
+  always @(*) begin
+    beats_left_next = beats_left;
+    if (header)
+      beats_left_next = {in_desc[14:9], 1'b0} + 7'd16;
+    else if (beat)
+      beats_left_next = beats_left - 7'd1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= 7'd0;
       available  <= 3'd0;
     end else begin
-      if (header)
-        beats_left <= {in_desc[14:9], 1'b0} + 7'd16;
-      else if (beat)
-        beats_left <= beats_left - 7'd1;
-      available <= available + {2'd0, beat} - {claim, 1'b0};
+      beats_left <= beats_left_next;
+      available  <= available + {2'd0, beat} - {claim, 1'b0};
     end
   end
 
@@ -233,32 +240,52 @@ module ldpc_slot #(
   end
 
   // slot state
+  reg [1:0] state_next;
+
+  always @(*) begin
+    state_next = state;
+    case (state)
+      FREE:
+        if (header)
+          state_next = DECODE;
+      DECODE:
+        if (&stopped_next)
+          state_next = READOUT;
+      READOUT:
+        if (readout_taken && readout_final)
+          state_next = DRAIN;
+      default:
+        if (released)
+          state_next = FREE;
+    endcase
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state          <= FREE;
       first_out_done <= 1'b0;
     end else begin
-      case (state)
-        FREE:
-          if (header) begin
-            state          <= DECODE;
-            first_out_done <= 1'b0;
-          end
-        DECODE:
-          if (&stopped_next)
-            state <= READOUT;
-        READOUT:
-          if (readout_taken) begin
-            first_out_done <= 1'b1;
-            if (readout_final)
-              state <= DRAIN;
-          end
-        default:
-          if (released)
-            state <= FREE;
-      endcase
+      state <= state_next;
+      if (header)
+        first_out_done <= 1'b0;
+      else if (state == READOUT && readout_taken)
+        first_out_done <= 1'b1;
     end
   end
+
+  // Register ready from the next-state values, which keeps the port on a flop
+  // and leaves it the same in every cycle. The buffer's next fill is rebuilt here.
+  wire [2:0] fill_next = fill + {2'd0, beat} - {2'd0, pop};
+  reg        ready_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ready_q <= 1'b1;
+    else
+      ready_q <= (state_next == FREE) || (beats_left_next != 7'd0 && fill_next != 3'd4);
+  end
+
+  assign in_ready = ready_q;
 
   assign readout_ready = (state == READOUT) && outstanding == 7'd0;
   assign readout_both = !small_class;
