@@ -248,6 +248,11 @@ half's cycles), and then the other's. Each beat's 48 hard decisions go to the
 output buffer and leave on ``cb_out``. A slot is free again when its last
 beat has left.
 
+Every output of the core comes straight from a register: cb_in_ready is
+computed from the slot's next state, and the read-out leaves through a head
+register in front of the output buffer. The top's long wires to the core pins
+then start at a flop.
+
 Top
 ---
 
