@@ -39,6 +39,7 @@ module ldpc_tb;
   localparam int OP_POLL = 'h17;
   localparam int OP_RACE = 'h18;
   localparam int OP_RECORDS = 'h19;
+  localparam int OP_CORE = 'h1A;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -427,6 +428,7 @@ module ldpc_tb;
   int measured_records = 0;
   bit quiet_records = 1'b0;
   longint unit_done [UNITS_MAX];
+  logic [1:0] unit_core [UNITS_MAX];
 
   // Previous-edge samples for the hold rule
   logic past_rst_core_registered = 1'b0;
@@ -535,6 +537,7 @@ module ldpc_tb;
             end
             last_eop_cycle = cycle;
             unit_done[record_unit] = cycle;
+            unit_core[record_unit] = record_core;
             record_unit = -1;
             outstanding--;
             records_done++;
@@ -1229,6 +1232,12 @@ module ldpc_tb;
         OP_POLL: poll_register(a[11:0], b, c, int'(d));
         OP_RACE: dispatch_race(int'(signed'(a)), int'(b), int'(c), d[0]);
         OP_RECORDS: $display("bench: at least %0d records expected", b);
+        OP_CORE: begin
+          if (unit_done[b] == 0)
+            fail($sformatf("unit %0d has no record, so its core cannot be checked", b));
+          else if (unit_core[b] !== c[1:0])
+            fail($sformatf("unit %0d was decoded by core %0d, expected core %0d", b, unit_core[b], c[1:0]));
+        end
         OP_ORDER: begin
           if (unit_done[b] == 0 || unit_done[c] == 0 || unit_done[b] > unit_done[c])
             fail($sformatf("record of unit %0d (cycle %0d) should leave before that of unit %0d (cycle %0d)",

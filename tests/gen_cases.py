@@ -38,6 +38,7 @@ ORDER = 0x16
 POLL = 0x17
 RACE = 0x18
 RECORDS = 0x19
+CORE = 0x1A
 
 # Registers
 ID = 0x000
@@ -229,6 +230,9 @@ class Case:
         self.unit([])
         return first
 
+    def core(self, unit, core):
+        self.command(CORE, b=unit, c=core)
+
     def egress(self, mode, first=0, second=0):
         self.command(EGRESS, a=mode, b=first, c=second)
 
@@ -317,6 +321,35 @@ def find_seed(z, rows, snr, want, *, limit=8, early_term=True, start=0, corrupt=
         if want(result, model.crc_ok(result.bits)):
             return seed
     raise RuntimeError(f"no seed for Z {z}, R {rows} at {snr} dB")
+
+
+def stuck_bit(llrs, rows, phase, lane=13, bit=1, entry=3):
+    """LLRs as a load buffer delivers them with one bit of a lane stuck at 0
+    in one of its four entries. Beat b of a codeblock lands in entry
+    (phase + b) mod 4, and beat b is half b mod 2 of column b / 2 in load
+    order. Large class only."""
+    faulty = {col: list(values) for col, values in llrs.items()}
+    for position, col in enumerate(model.load_order(rows)):
+        for half in (0, 1):
+            variable = 2 * lane + half
+            if (phase + 2 * position + half) % 4 == entry and variable < len(faulty[col]):
+                raw = faulty[col][variable] & 0x3F & ~(1 << bit)
+                faulty[col][variable] = raw - 64 if raw & 0x20 else raw
+    return faulty
+
+
+def load_sensitive_seeds(z, rows, snr, cap, count, start):
+    """Seeds whose decode at the cap changes for a load-buffer bit stuck at 0,
+    whichever of the two even phases the buffer is in."""
+    seeds = []
+    for seed in range(start, start + 3000):
+        _, llrs = model.make_codeblock(z, rows, snr, seed)
+        result = model.decode(z, rows, llrs, cap, False)
+        if all(model.decode(z, rows, stuck_bit(llrs, rows, phase), cap, False) != result for phase in (0, 2)):
+            seeds.append(seed)
+            if len(seeds) == count:
+                return seeds
+    raise RuntimeError(f"too few load-sensitive seeds for Z {z}, R {rows} at {snr} dB")
 
 
 def junk_words(count, seed, eop_last=True):
@@ -432,6 +465,21 @@ def small():
     case.command(ORDER, b=early_one, c=middle)
     case.command(ORDER, b=middle, c=late)
 
+    # Deadlines up to almost 2^23 ticks apart, so that the differences that
+    # the earliest-deadline search compares set each of the high bits. Every
+    # core is empty and large, so the k-th earliest goes to core k / 2.
+    case.note("deadlines far apart")
+    case.write(CONTROL, control(dispatch=0))
+    offsets = (0x7FFF00, 0x000200, 0x400000, 0x040300, 0x7C0000, 0x0C0000, 0x200000, 0x041000)
+    far_apart = [case.codeblock(52, 4, seed=2950 + n, snr=4.0, limit=2, deadline=offset)[0]
+                 for n, offset in enumerate(offsets)]
+    case.send(far_apart)
+    case.wait_sent()
+    case.write(CONTROL, control())
+    case.wait_records()
+    for rank, n in enumerate(sorted(range(len(offsets)), key=lambda n: offsets[n])):
+        case.core(far_apart[n], rank // 2)
+
     # a small head waits for an empty core behind eight large ones
     case.note("small head behind large ones")
     large = [case.codeblock(52, 6, seed=2500 + n, snr=-1.0, limit=6, early_term=True)[0] for n in range(8)]
@@ -448,6 +496,22 @@ def small():
 def rows():
     case = Case("rows", 400000)
     start(case, "R 4, 5 and 20")
+
+    # Every core slot decodes a codeblock whose bits or iterations turn on
+    # bit 1 of LLR lane 13 in the fourth load-buffer entry. All cores are
+    # empty and in one class, so the k-th codeblock goes to core k / 2.
+    case.note("load lanes on every core slot")
+    case.write(CONTROL, control(dispatch=0, early=0))
+    seeds = load_sensitive_seeds(56, 8, 0.0, 4, 8, 3400)
+    lanes = [case.codeblock(56, 8, seed=seed, snr=0.0, limit=4, early_term=False, deadline=FAR + n)[0]
+             for n, seed in enumerate(seeds)]
+    case.send(lanes)
+    case.wait_sent()
+    case.write(CONTROL, control(early=0))
+    case.wait_records()
+    case.write(CONTROL, control())
+    for n, unit in enumerate(lanes):
+        case.core(unit, n // 2)
 
     # four-row codeblocks one at a time
     case.note("R 4 alone")
@@ -733,6 +797,44 @@ def harq():
     case.write(IRQ_ENABLE, 0)
     case.check_counters()
     case.check_idle()
+
+    # Every id waits with a far deadline while another id arrives with a near
+    # one and is decoded. No waiting id may take that deadline, so none
+    # expires and every retransmission carries status bit 15.
+    case.note("far deadlines of waiting ids")
+    nack = lambda result, ack: not ack
+    clean = lambda result, ack: ack and result.iterations <= 2
+
+    # free the id that waits from the cap-3 test
+    for cb_id in sorted(case.waiting):
+        seed = find_seed(3, 4, 6.0, clean, limit=2, start=14700 + cb_id)
+        unit, _, _ = case.codeblock(3, 4, cb_id=cb_id, seed=seed, snr=6.0, limit=2, retx=True)
+        case.send([unit])
+    case.wait_records()
+    case.check_counters()
+    case.check_idle()
+    assert not case.waiting
+    for waiting_ids, near_id in ((range(63), 63), ((63,), 0)):
+        for cb_id in waiting_ids:
+            seed = find_seed(3, 4, -6.0, nack, limit=1, start=12000 + 10 * cb_id)
+            _, _, ack = case.codeblock(3, 4, cb_id=cb_id, seed=seed, snr=-6.0, limit=1, quiet=True)
+            assert not ack
+        case.send(range(len(case.units) - len(waiting_ids), len(case.units)))
+        case.wait_records()
+        seed = find_seed(3, 4, 6.0, clean, limit=2, start=13000 + near_id)
+        near, _, _ = case.codeblock(3, 4, cb_id=near_id, seed=seed, snr=6.0, limit=2, deadline=6)
+        case.send([near])
+        case.wait_records()
+        case.ticks(8)
+        case.check_counters()
+        case.status(DEFERRAL_SLOTS, len(case.waiting), 0)
+        for cb_id in waiting_ids:
+            seed = find_seed(3, 4, 6.0, clean, limit=2, start=14000 + 10 * cb_id)
+            case.codeblock(3, 4, cb_id=cb_id, seed=seed, snr=6.0, limit=2, retx=True, quiet=True)
+        case.send(range(len(case.units) - len(waiting_ids), len(case.units)))
+        case.wait_records()
+        case.check_counters()
+        case.check_idle()
     return case
 
 
