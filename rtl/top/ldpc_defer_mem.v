@@ -18,8 +18,8 @@ module ldpc_defer_mem (
 
   input            read_valid,
   output           read_ready,
-  input  [4:0]     read_slot,
-  input  [6:0]     read_beat,
+  input  [10:0]    read_word,
+  input  [2:0]     read_phase,
   input            read_zero,
   input  [3:0]     read_tag,
   output           read_data_valid,
@@ -110,9 +110,6 @@ module ldpc_defer_mem (
   assign       write_go = head_request && !(conflict && !write_waited);
   wire         read_access = read_go && !a_zero;
 
-  wire [6:0]   request_beat = read_beat;
-  wire [10:0]  request_word = slot_base(read_slot) + {4'd0, request_beat} + {7'd0, request_beat[6:3]};
-
   assign read_ready = !a_valid || read_go;
 
   always @(posedge clk) begin
@@ -128,8 +125,8 @@ module ldpc_defer_mem (
 
   always @(posedge clk) begin
     if (read_ready) begin
-      a_word <= request_word;
-      a_phase <= request_beat[2:0];
+      a_word <= read_word;
+      a_phase <= read_phase;
       a_zero <= read_zero;
       a_tag <= read_tag;
     end

@@ -23,8 +23,8 @@ module ldpc_dispatch (
 
   output            read_valid,
   input             read_ready,
-  output [4:0]      read_slot,
-  output [6:0]      read_beat,
+  output [10:0]     read_word,
+  output [2:0]      read_phase,
   output            read_zero,
   output [3:0]      read_tag,
   input             read_data_valid,
@@ -44,9 +44,10 @@ module ldpc_dispatch (
 );
 
   wire [7:0]   context_idle;
-  wire [7:0]   request_valid;
-  wire [4:0]   request_defer [0:7];
-  wire [6:0]   request_beat [0:7];
+  wire [7:0]   request_free;
+  wire [7:0]   request_held;
+  wire [10:0]  request_word [0:7];
+  wire [2:0]   request_phase [0:7];
   wire [7:0]   request_zero;
   wire [7:0]   request_header;
   reg  [7:0]   request_taken;
@@ -87,9 +88,10 @@ module ldpc_dispatch (
         .job_second_defer     (job_second_defer),
         .job_early            (job_early),
         .idle                 (context_idle[gk]),
-        .request_valid        (request_valid[gk]),
-        .request_defer        (request_defer[gk]),
-        .request_beat         (request_beat[gk]),
+        .request_free         (request_free[gk]),
+        .request_held         (request_held[gk]),
+        .request_word         (request_word[gk]),
+        .request_phase        (request_phase[gk]),
         .request_zero         (request_zero[gk]),
         .request_header       (request_header[gk]),
         .request_taken        (request_taken[gk]),
@@ -109,44 +111,76 @@ module ldpc_dispatch (
     end
   endgenerate
 
-  // Pick one request a cycle by rotating priority. The mask keeps the
-  // contexts above the last pick, so that the pick is two priority encoders
-  // and no rotation.
+  // Pick one request a cycle by rotating priority
+  // The core's ready arrives late in the cycle. It only completes the
+  // eligibility of a context whose register is full, and the read fields are
+  // registered in the contexts, so that it passes through the grant and an
+  // AND-OR select only.
+  wire [7:0]   slot_turn;
+  wire [7:0]   eligible = request_free | (request_held & slot_turn & cb_in_ready);
   reg  [7:0]   above_last;
+  reg  [7:0]   ahead [0:7];
+  reg  [7:0]   grant;
   reg  [2:0]   pick;
-  reg          pick_valid;
+  reg  [10:0]  pick_word;
+  reg  [2:0]   pick_phase;
+  reg          pick_zero;
+  reg          pick_header;
+  integer j;
   integer k;
 
-  wire [7:0]   masked = request_valid & above_last;
-
+  // Mark the contexts that win over each one
   always @* begin
-    pick = 3'd0;
-    for (k = 7; k >= 0; k = k - 1) begin
-      if (masked != 8'd0) begin
-        if (masked[k])
-          pick = k[2:0];
-      end else if (request_valid[k]) begin
-        pick = k[2:0];
+    for (k = 0; k < 8; k = k + 1) begin
+      for (j = 0; j < 8; j = j + 1) begin
+        if (j == k)
+          ahead[k][j] = 1'b0;
+        else if (j < k)
+          ahead[k][j] = !above_last[k] || above_last[j];
+        else
+          ahead[k][j] = !above_last[k] && above_last[j];
       end
     end
-    pick_valid = |request_valid;
-    request_taken = 8'd0;
-    if (read_ready && pick_valid)
-      request_taken[pick] = 1'b1;
   end
 
+  // Grant the request that nothing eligible wins over
+  always @* begin
+    for (k = 0; k < 8; k = k + 1)
+      grant[k] = eligible[k] && (eligible & ahead[k]) == 8'd0;
+  end
+
+  // Select the granted fields
+  always @* begin
+    pick = 3'd0;
+    pick_word = 11'd0;
+    pick_phase = 3'd0;
+    pick_zero = 1'b0;
+    pick_header = 1'b0;
+    for (k = 0; k < 8; k = k + 1) begin
+      pick = pick | ({3{grant[k]}} & k[2:0]);
+      pick_word = pick_word | ({11{grant[k]}} & request_word[k]);
+      pick_phase = pick_phase | ({3{grant[k]}} & request_phase[k]);
+      pick_zero = pick_zero | (grant[k] && request_zero[k]);
+      pick_header = pick_header | (grant[k] && request_header[k]);
+    end
+    request_taken = read_ready ? grant : 8'd0;
+  end
+
+  // Keep the contexts above the last pick
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       above_last <= 8'hff;
-    else if (read_ready && pick_valid)
-      above_last <= 8'hfe << pick;
+    end else if (read_ready && |eligible) begin
+      for (k = 0; k < 8; k = k + 1)
+        above_last[k] <= |(grant & ~(8'hff << k));
+    end
   end
 
-  assign read_valid = pick_valid;
-  assign read_slot = request_defer[pick];
-  assign read_beat = request_beat[pick];
-  assign read_zero = request_zero[pick];
-  assign read_tag = {pick, request_header[pick]};
+  assign read_valid = |eligible;
+  assign read_word = pick_word;
+  assign read_phase = pick_phase;
+  assign read_zero = pick_zero;
+  assign read_tag = {pick, pick_header};
 
   // Merge the deferral-slot releases, lowest context first
   reg  [2:0]   release_pick;
@@ -180,6 +214,8 @@ module ldpc_dispatch (
       wire [2:0] chosen = {gc[1:0], core_select[gc]};
 
       assign core_select[gc] = both ? core_turn[gc] : head_valid[2 * gc + 1];
+      assign slot_turn[2 * gc] = !core_select[gc];
+      assign slot_turn[2 * gc + 1] = core_select[gc];
       assign cb_in_valid[gc] = head_valid[chosen];
       assign cb_in_llr[288 * gc +: 288] = head_llr[chosen];
       assign cb_in_desc[40 * gc +: 40] = head_desc[chosen];
@@ -201,6 +237,8 @@ module ldpc_dispatch (
     if (rst_n) begin
       assert (!(job_valid && !context_idle[job_target]))
       else $error("dispatch to core slot %0d while it loads", job_target);
+      assert ($onehot0(grant) && (grant != 8'd0 || eligible == 8'd0))
+      else $error("read grant %b for requests %b", grant, eligible);
     end
   end
 `endif

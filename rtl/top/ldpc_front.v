@@ -82,8 +82,8 @@ module ldpc_front (
   wire [4:0]       filled_slot;
   wire             read_valid;
   wire             read_ready;
-  wire [4:0]       read_slot;
-  wire [6:0]       read_beat;
+  wire [10:0]      read_word;
+  wire [2:0]       read_phase;
   wire             read_zero;
   wire [3:0]       read_tag;
   wire             read_data_valid;
@@ -161,8 +161,8 @@ module ldpc_front (
     .filled_slot     (filled_slot),
     .read_valid      (read_valid),
     .read_ready      (read_ready),
-    .read_slot       (read_slot),
-    .read_beat       (read_beat),
+    .read_word       (read_word),
+    .read_phase      (read_phase),
     .read_zero       (read_zero),
     .read_tag        (read_tag),
     .read_data_valid (read_data_valid),
@@ -251,8 +251,8 @@ module ldpc_front (
     .job_early            (job_early),
     .read_valid           (read_valid),
     .read_ready           (read_ready),
-    .read_slot            (read_slot),
-    .read_beat            (read_beat),
+    .read_word            (read_word),
+    .read_phase           (read_phase),
     .read_zero            (read_zero),
     .read_tag             (read_tag),
     .read_data_valid      (read_data_valid),

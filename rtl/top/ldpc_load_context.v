@@ -22,9 +22,10 @@ module ldpc_load_context #(
   input            job_early,
   output           idle,
 
-  output           request_valid,
-  output [4:0]     request_defer,
-  output [6:0]     request_beat,
+  output           request_free,
+  output           request_held,
+  output [10:0]    request_word,
+  output [2:0]     request_phase,
   output           request_zero,
   output           request_header,
   input            request_taken,
@@ -47,6 +48,30 @@ module ldpc_load_context #(
 
   localparam [0:0] SLOT_BIT = SLOT[0];
 
+  // First word of each deferral slot, as in the deferral memory
+  function [10:0] slot_base(input [4:0] slot);
+    case (slot)
+      5'd0:    slot_base = 11'd0;
+      5'd1:    slot_base = 11'd113;
+      5'd2:    slot_base = 11'd226;
+      5'd3:    slot_base = 11'd339;
+      5'd4:    slot_base = 11'd452;
+      5'd5:    slot_base = 11'd565;
+      5'd6:    slot_base = 11'd678;
+      5'd7:    slot_base = 11'd791;
+      5'd8:    slot_base = 11'd904;
+      5'd9:    slot_base = 11'd1017;
+      5'd10:   slot_base = 11'd1130;
+      5'd11:   slot_base = 11'd1243;
+      5'd12:   slot_base = 11'd1356;
+      5'd13:   slot_base = 11'd1469;
+      5'd14:   slot_base = 11'd1582;
+      5'd15:   slot_base = 11'd1695;
+      5'd16:   slot_base = 11'd1808;
+      default: slot_base = 11'd1921;
+    endcase
+  endfunction
+
   // Job
   reg          active;
   reg          large_class;
@@ -64,12 +89,14 @@ module ldpc_load_context #(
   reg  [5:0]   order_index;
   reg          half;
   reg          walking;
-  wire [5:0]   order_column;
+  reg  [5:0]   order_column;
+  wire [5:0]   following_column;
+  wire [5:0]   first_column;
 
   // Next item for the read pipeline
   reg          candidate_valid;
-  reg  [4:0]   candidate_defer;
-  reg  [6:0]   candidate_beat;
+  reg  [10:0]  candidate_word;
+  reg  [2:0]   candidate_phase;
   reg          candidate_zero;
   reg          candidate_header;
 
@@ -79,17 +106,26 @@ module ldpc_load_context #(
   reg          held_header;
   reg  [287:0] held_llr_inverse;
 
+  // Look up the next column a step ahead, so that the ROM stays out of the
+  // word arithmetic
   ldpc_load_order_rom u_order (
-    .addr (order_index),
-    .col  (order_column)
+    .addr (order_index + 6'd1),
+    .col  (following_column)
+  );
+
+  ldpc_load_order_rom u_order_first (
+    .addr (6'd0),
+    .col  (first_column)
   );
 
   wire         job_accept = job_valid && !active;
   wire         column_active = order_column <= last_column;
   wire [5:0]   column_offset = order_column - 6'd2;
-  wire         candidate_free = !candidate_valid || request_taken;
-  wire         take_header = active && header_pending && candidate_free;
-  wire         take_beat = walking && !header_pending && column_active && candidate_free;
+  wire         candidate_free = !candidate_valid;
+  wire         header_next = active && header_pending;
+  wire         beat_next = walking && !header_pending && column_active;
+  wire         take_header = header_next && candidate_free;
+  wire         take_beat = beat_next && candidate_free;
   wire         walk_step = walking && !header_pending && (!column_active || take_beat);
   wire         walk_end = walk_step && order_index == 6'd49 && (half || !column_active);
   wire         finished = active && released && !held_valid;
@@ -142,55 +178,65 @@ module ldpc_load_context #(
     if (!rst_n) begin
       walking <= 1'b0;
       order_index <= 6'd0;
+      order_column <= first_column;
       half <= 1'b0;
     end else if (job_accept) begin
       walking <= 1'b1;
       order_index <= 6'd0;
+      order_column <= first_column;
       half <= 1'b0;
     end else begin
       if (take_beat)
         half <= !half;
-      if (walk_step && (half || !column_active))
+      if (walk_step && (half || !column_active)) begin
         order_index <= order_index + 6'd1;
+        order_column <= following_column;
+      end
       if (walk_end)
         walking <= 1'b0;
     end
   end
 
   // Prepare the next item
+  // Refill only a register that is already empty, so that the core's late
+  // ready stops at request_taken. The refill takes a cycle more, which the
+  // read in flight always covers.
   always @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else if (candidate_free) begin
       candidate_valid <= take_header || take_beat;
+    end else if (request_taken) begin
+      candidate_valid <= 1'b0;
     end
   end
+
+  // Place the next beat in its slot's words
+  wire [6:0]   beat_index = large_class ? {column_offset, half} : {1'b0, column_offset};
+  wire [4:0]   beat_defer = !large_class && half ? second_defer : first_defer;
+  wire [10:0]  beat_word = slot_base(beat_defer) + {4'd0, beat_index} + {7'd0, beat_index[6:3]};
 
   always @(posedge clk) begin
-    if (take_header) begin
-      candidate_defer <= first_defer;
-      candidate_beat <= 7'd0;
-      candidate_zero <= 1'b1;
-      candidate_header <= 1'b1;
-    end else if (take_beat) begin
-      candidate_header <= 1'b0;
-      if (large_class) begin
-        candidate_defer <= first_defer;
-        candidate_beat <= {column_offset, half};
+    if (candidate_free && (header_next || beat_next)) begin
+      candidate_word <= header_next ? slot_base(first_defer) : beat_word;
+      candidate_phase <= header_next ? 3'd0 : beat_index[2:0];
+      candidate_header <= header_next;
+      if (header_next)
+        candidate_zero <= 1'b1;
+      else if (large_class)
         candidate_zero <= 1'b0;
-      end else begin
-        candidate_defer <= half ? second_defer : first_defer;
-        candidate_beat <= {1'b0, column_offset};
+      else
         candidate_zero <= half ? !second_present : !first_present;
-      end
     end
   end
 
-  // Issue a read only into a free output register, one at a time. The
-  // register is free when the core takes its beat in this cycle.
-  assign request_valid = candidate_valid && !in_flight && (!held_valid || head_taken);
-  assign request_defer = candidate_defer;
-  assign request_beat = candidate_beat;
+  // Issue a read only into a free output register, one at a time. A full
+  // register frees when the core takes its beat in this cycle, which the
+  // dispatcher adds late to request_held.
+  assign request_free = candidate_valid && !in_flight && !held_valid;
+  assign request_held = candidate_valid && !in_flight && held_valid;
+  assign request_word = candidate_word;
+  assign request_phase = candidate_phase;
   assign request_zero = candidate_zero;
   assign request_header = candidate_header;
 
