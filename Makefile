@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
 VENV = $(BUILD)/venv
 PYTHON = $(VENV)/bin/python
 
@@ -32,13 +33,14 @@ model-test: venv
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # Run the sign-off groups that every landing must pass
+# Mutants run from the first landing whose testbench passed.
 ci-signoff-core:
 	signoff run signoff/ldpc_core.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_core
 
 ci-signoff-top:
 	signoff run signoff/ldpc_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
 
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,mutants
 
 # Hold each level's constraints to its limits before routing
 early-core: $(BUILD)/ldpc_core/3_place.odb
