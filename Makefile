@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 
-.PHONY: venv roms cases model-test ci ci-signoff-core ci-signoff-top early-core early-top
+.PHONY: venv roms cases model-test pictures ci ci-signoff-core ci-signoff-top early-core early-top
 
 # Python environment of the generators and the model
 $(VENV)/requirements.txt: scripts/requirements.txt
@@ -52,3 +52,11 @@ early-top: $(BUILD)/ldpc_top/1_synth.v
 # Run every check of a landing, counting passes and failures
 ci:
 	bash scripts/run_ci.sh
+
+# Write the small layout pictures that runs/ keeps
+# Cells are drawn only at full size, so the picture is drawn at 1,200 pixels
+# and then scaled down.
+runs/%_place.png: picture-%
+	convert $(BUILD)/$*/3_place.png -resize 480x $@
+
+pictures: runs/ldpc_core_place.png runs/ldpc_top_place.png
