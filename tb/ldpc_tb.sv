@@ -1011,6 +1011,7 @@ module ldpc_tb;
   localparam int RACE_NONE = 1 << 30;
   int race_boundary = RACE_NONE;
   int race_lead = 5;
+  localparam int RACE_MARGIN = 256;
 
   task automatic dispatch_race(input int k_target, input int first_unit, input int count, input bit adaptive);
     logic [31:0] expired_before;
@@ -1027,6 +1028,7 @@ module ldpc_tb;
     int acks;
     int nacks;
     int unit;
+    int words;
     string outcome;
 
     // Pick the offset from the boundary found so far
@@ -1044,10 +1046,17 @@ module ldpc_tb;
     axi_read(12'h024, 0, ack_before);
     axi_read(12'h028, 0, nack_before);
 
-    // Send at the start of a tick
-    start_tick = time_base();
-    while (time_base() == start_tick)
-      @(posedge clk_core);
+    // Send at once when the rest of the tick holds the words, the settling
+    // margin and the lead of the write, else at the start of the next tick.
+    // The deadline then passes at the next tick edge either way.
+    words = 0;
+    for (int index = 0; index < count; index++)
+      words += int'(unit_mem[first_unit + 2 * index][31:16]);
+    if (int'(core_cycles % 1024) + words + RACE_MARGIN + k_target + race_lead > 1024) begin
+      start_tick = time_base();
+      while (time_base() == start_tick)
+        @(posedge clk_core);
+    end
     for (int index = 0; index < count; index++)
       send_queue.push_back(first_unit + 2 * index);
     wait_sent(AXI_TIMEOUT);

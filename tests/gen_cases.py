@@ -404,6 +404,20 @@ def small():
     case.write(CONTROL, control())
     case.wait_records()
 
+    # A small codeblock goes alone to core 0 while a large one waits in the
+    # first deferral slot. Its empty half must give no record and leave its
+    # bits alone, and the large one must take the lowest empty core.
+    case.note("small alone beside a large one")
+    case.write(CONTROL, control(dispatch=0))
+    large_one, _, _ = case.codeblock(96, 8, seed=2050, snr=2.0, limit=2)
+    alone, _, _ = case.codeblock(24, 6, seed=2065, snr=1.0, limit=6, deadline=FAR - 16)
+    case.send([large_one, alone])
+    case.wait_sent()
+    case.write(CONTROL, control())
+    case.wait_records()
+    case.core(alone, 0)
+    case.core(large_one, 1)
+
     # class changes on an empty decoder
     case.note("Z 48 then 52, 52 then 48")
     for z, rows in ((48, 8), (52, 8), (52, 14), (48, 14)):
@@ -1188,10 +1202,11 @@ def deadline():
         case.command(RACE, a=k, b=first, c=1)
 
     # Two cycles below the first decoded outcome the pick meets the edge in
-    # stage 3. Every id is tried there, so that the expiry scan reaches the
-    # codeblock at each offset from that edge once.
-    case.note("every scan phase at the boundary")
-    for cb_id in range(64):
+    # stage 3. The scan stands at id 0 at every tick edge, so the ids from 60
+    # to 5 are tried there. The scan then reaches the codeblock from 4 cycles
+    # before that edge to 5 cycles after it.
+    case.note("scan phases at the boundary")
+    for cb_id in list(range(60, 64)) + list(range(6)):
         first = case.racing(96, 8, cb_id, seed=10100 + cb_id, snr=2.0, limit=15, deadline=1)
         case.command(RACE, a=-2, b=first, c=1, d=1)
     return case
