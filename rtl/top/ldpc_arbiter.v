@@ -114,13 +114,13 @@ module ldpc_arbiter (
   // Deferral slots
   reg  [17:0]  slot_used;
   reg  [17:0]  slot_deferred;
-  reg  [5:0]   slot_owner [0:17];
+  wire [5:0]   slot_owner [0:17];
   wire [23:0]  slot_deadline [0:17];
   reg  [17:0]  slot_passed_now;
   reg  [17:0]  slot_passed_next;
-  reg  [6:0]   slot_size [0:17];
-  reg  [5:0]   slot_rows [0:17];
-  reg  [3:0]   slot_limit [0:17];
+  wire [6:0]   slot_size [0:17];
+  wire [5:0]   slot_rows [0:17];
+  wire [3:0]   slot_limit [0:17];
 
   // Core slots: busy, the id of each half, and the class of each core
   reg  [7:0]   slot_busy;
@@ -342,10 +342,6 @@ module ldpc_arbiter (
         id_state[arrive_id] <= ID_ARRIVING;
         id_retx[arrive_id] <= arrive_state == ID_WAITING;
         slot_used[free_slot] <= 1'b1;
-        slot_owner[free_slot] <= arrive_id;
-        slot_size[free_slot] <= arrive_size;
-        slot_rows[free_slot] <= arrive_rows;
-        slot_limit[free_slot] <= arrive_limit;
       end
 
       // Deadline passed while deferred or waiting
@@ -501,22 +497,28 @@ module ldpc_arbiter (
       assign id_deadline[gd] = deadline;
     end
 
-    for (gd = 0; gd < 18; gd = gd + 1) begin : g_slot_deadline
-      wire        deadline_clk;
-      reg  [23:0] deadline;
+    // Keep each deferral record behind its own clock gate, inverted, since
+    // the kit's flops have only a QN output
+    for (gd = 0; gd < 18; gd = gd + 1) begin : g_slot_record
+      wire        record_clk;
+      reg  [46:0] record_inverse;
 
       ldpc_clock_gate u_gate (
         .clk       (clk),
         .enable    (arrive_write && free_slot == gd),
         .test_mode (test_mode),
-        .gated_clk (deadline_clk)
+        .gated_clk (record_clk)
       );
 
-      always @(posedge deadline_clk) begin
-        deadline <= arrive_deadline;
+      always @(posedge record_clk) begin
+        record_inverse <= ~{arrive_limit, arrive_rows, arrive_size, arrive_id, arrive_deadline};
       end
 
-      assign slot_deadline[gd] = deadline;
+      assign slot_deadline[gd] = ~record_inverse[23:0];
+      assign slot_owner[gd] = ~record_inverse[29:24];
+      assign slot_size[gd] = ~record_inverse[36:30];
+      assign slot_rows[gd] = ~record_inverse[42:37];
+      assign slot_limit[gd] = ~record_inverse[46:43];
     end
   endgenerate
 
@@ -542,7 +544,7 @@ module ldpc_arbiter (
   wire [17:0]  search_set = pick_state == PICK_PARTNER ? partner_set : head_set;
   wire         searching = pick_state == PICK_HEAD || pick_state == PICK_PARTNER;
   wire         search_start = searching && search_wait == 3'd0;
-  wire         search_end = searching && search_wait == 3'd5;
+  wire         search_end = searching && search_wait == 3'd3;
 
   assign pick_holds = search_start ? search_set[slot_write_index] || (pick_state == PICK_PARTNER && slot_write_index == head)
                       : searching ? candidates[slot_write_index] || (pick_state == PICK_PARTNER && slot_write_index == head)

@@ -25,9 +25,9 @@ module ldpc_earliest (
 
   // Candidates as {valid, slot, deadline}
   reg  [29:0] entry [0:17];
-  reg  [29:0] step1 [0:8];
+  reg  [29:0] level1 [0:8];
   reg  [29:0] step2 [0:4];
-  reg  [29:0] step3 [0:2];
+  reg  [29:0] level3 [0:2];
   reg  [29:0] step4 [0:1];
   reg  [29:0] best;
   integer n;
@@ -35,20 +35,20 @@ module ldpc_earliest (
   always @* begin
     for (n = 0; n < 18; n = n + 1)
       entry[n] = {set[n], n[4:0], deadline[24 * n +: 24]};
+    for (n = 0; n < 9; n = n + 1)
+      level1[n] = better(entry[2 * n], entry[2 * n + 1]);
+    level3[0] = better(step2[0], step2[1]);
+    level3[1] = better(step2[2], step2[3]);
+    level3[2] = step2[4];
   end
 
-  // Take one compare a step, lower slots first
+  // Take two compares a step, lower slots first
   always @(posedge clk) begin
-    for (n = 0; n < 9; n = n + 1)
-      step1[n] <= better(entry[2 * n], entry[2 * n + 1]);
     for (n = 0; n < 4; n = n + 1)
-      step2[n] <= better(step1[2 * n], step1[2 * n + 1]);
-    step2[4] <= step1[8];
-    step3[0] <= better(step2[0], step2[1]);
-    step3[1] <= better(step2[2], step2[3]);
-    step3[2] <= step2[4];
-    step4[0] <= better(step3[0], step3[1]);
-    step4[1] <= step3[2];
+      step2[n] <= better(level1[2 * n], level1[2 * n + 1]);
+    step2[4] <= level1[8];
+    step4[0] <= better(level3[0], level3[1]);
+    step4[1] <= level3[2];
     best <= better(step4[0], step4[1]);
   end
 
