@@ -24,7 +24,7 @@ module ldpc_defer_mem (
   input  [3:0]     read_tag,
   output           read_data_valid,
   output [3:0]     read_data_tag,
-  output [287:0]   read_data
+  output [287:0]   read_data_inverse
 );
 
   // First word of each deferral slot
@@ -296,12 +296,24 @@ module ldpc_defer_mem (
   reg  [2:0]   tag2_phase;
   reg  [3:0]   tag2_tag;
   reg          tag3_valid;
-  reg          tag3_memory;
   reg  [3:0]   tag3_tag;
   reg  [287:0] beat;
+  reg  [255:0] lower_word;
+  reg  [255:0] upper_word;
 
+  // Select the two words, both zero for a read without memory
   wire [2:0]   tag2_next_macro = tag2_macro + 3'd1;
-  wire [511:0] word_pair = {macro_read_data[tag2_next_macro], macro_read_data[tag2_macro]};
+
+  always @* begin
+    lower_word = 256'd0;
+    upper_word = 256'd0;
+    for (m = 0; m < 8; m = m + 1) begin
+      lower_word = lower_word | ({256{tag2_memory && tag2_macro == m[2:0]}} & macro_read_data[m]);
+      upper_word = upper_word | ({256{tag2_memory && tag2_next_macro == m[2:0]}} & macro_read_data[m]);
+    end
+  end
+
+  wire [511:0] word_pair = {upper_word, lower_word};
   wire [287:0] word_pair_beat = word_pair[{1'b0, tag2_phase, 5'd0} +: 288];
 
   always @(posedge clk) begin
@@ -326,16 +338,17 @@ module ldpc_defer_mem (
     tag2_macro <= tag1_macro;
     tag2_phase <= tag1_phase;
     tag2_tag <= tag1_tag;
-    tag3_memory <= tag2_memory;
     tag3_tag <= tag2_tag;
   end
 
-  // Extract the beat from its two words at the macro outputs
+  // Extract the beat from its two words at the macro outputs. Zero reads
+  // load the register too, and the dispatcher takes its inverted output, which
+  // the kit's flops give without an inverter.
   wire         beat_clk;
 
   ldpc_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (tag2_valid && tag2_memory),
+    .enable    (tag2_valid),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );
@@ -346,7 +359,7 @@ module ldpc_defer_mem (
 
   assign read_data_valid = tag3_valid;
   assign read_data_tag = tag3_tag;
-  assign read_data = tag3_memory ? beat : 288'd0;
+  assign read_data_inverse = ~beat;
 
 `ifndef SYNTHESIS
   // Check that no macro is read and written in one cycle

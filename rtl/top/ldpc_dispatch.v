@@ -29,7 +29,7 @@ module ldpc_dispatch (
   output [3:0]      read_tag,
   input             read_data_valid,
   input  [3:0]      read_data_tag,
-  input  [287:0]    read_data,
+  input  [287:0]    read_data_inverse,
 
   output            release_valid,
   input             release_ready,
@@ -97,7 +97,7 @@ module ldpc_dispatch (
         .request_taken        (request_taken[gk]),
         .return_valid         (read_data_valid && read_data_tag[3:1] == gk),
         .return_header        (read_data_tag[0]),
-        .return_data          (read_data),
+        .return_data_inverse  (read_data_inverse),
         .head_valid           (head_valid[gk]),
         .head_llr             (head_llr[gk]),
         .head_desc            (head_desc[gk]),

@@ -88,7 +88,7 @@ module ldpc_front (
   wire [3:0]       read_tag;
   wire             read_data_valid;
   wire [3:0]       read_data_tag;
-  wire [287:0]     read_data;
+  wire [287:0]     read_data_inverse;
 
   // Table to the dispatcher
   wire             job_valid;
@@ -167,7 +167,7 @@ module ldpc_front (
     .read_tag        (read_tag),
     .read_data_valid (read_data_valid),
     .read_data_tag   (read_data_tag),
-    .read_data       (read_data)
+    .read_data_inverse (read_data_inverse)
   );
 
   ldpc_arbiter u_arbiter (
@@ -257,7 +257,7 @@ module ldpc_front (
     .read_tag             (read_tag),
     .read_data_valid      (read_data_valid),
     .read_data_tag        (read_data_tag),
-    .read_data            (read_data),
+    .read_data_inverse    (read_data_inverse),
     .release_valid        (release_valid),
     .release_ready        (release_ready),
     .release_first_defer  (release_first_defer),

@@ -32,7 +32,7 @@ module ldpc_load_context #(
 
   input            return_valid,
   input            return_header,
-  input  [287:0]   return_data,
+  input  [287:0]   return_data_inverse,
 
   output           head_valid,
   output [287:0]   head_llr,
@@ -132,18 +132,25 @@ module ldpc_load_context #(
 
   assign idle = !active;
 
-  // Latch the job and build its header
-  always @(posedge clk) begin
-    if (job_accept) begin
-      large_class <= job_large;
-      last_column <= job_rows + 6'd9;
-      first_present <= job_first_present;
-      second_present <= job_second_present;
-      first_defer <= job_first_defer;
-      second_defer <= job_second_defer;
-      header <= {2'd0, job_second_cap, job_early, job_second_present, job_first_present,
-                 job_second_id, job_first_id, job_first_cap, job_rows, job_size, 1'b1, SLOT_BIT};
-    end
+  // Latch the job and build its header behind a clock gate
+  wire         job_clk;
+
+  ldpc_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_accept),
+    .test_mode (test_mode),
+    .gated_clk (job_clk)
+  );
+
+  always @(posedge job_clk) begin
+    large_class <= job_large;
+    last_column <= job_rows + 6'd9;
+    first_present <= job_first_present;
+    second_present <= job_second_present;
+    first_defer <= job_first_defer;
+    second_defer <= job_second_defer;
+    header <= {2'd0, job_second_cap, job_early, job_second_present, job_first_present,
+               job_second_id, job_first_id, job_first_cap, job_rows, job_size, 1'b1, SLOT_BIT};
   end
 
   // Step through the job: header, beats, slot release, drain
@@ -262,8 +269,7 @@ module ldpc_load_context #(
   end
 
   // Load the beat through a clock gate, since the register is wide. Keep it
-  // inverted: the kit's flops have only a QN output, so the inverters then
-  // sit once on the shared return bus instead of behind every register.
+  // inverted, because the kit's flops have only a QN output.
   wire         held_clk;
 
   ldpc_clock_gate u_held_gate (
@@ -274,7 +280,7 @@ module ldpc_load_context #(
   );
 
   always @(posedge held_clk) begin
-    held_llr_inverse <= ~return_data;
+    held_llr_inverse <= return_data_inverse;
   end
 
   assign head_valid = held_valid;
