@@ -134,8 +134,10 @@ the commit except by the cases above, because with one pick in flight no
 other commit can take a core slot or change a class in the meantime, and a
 core slot only ever becomes free behind the pick's back.
 
-Stage 1 takes six cycles for each search: a snapshot, and then one compare a
-cycle over 18, 9, 5, 3 and 2 records. A small head searches twice, once for
+Stage 1 takes four cycles for each search. The snapshot cycle also compares
+18 records down to 9 and then 5, the next cycle compares them down to 3 and
+then 2, the third makes the last compare, and the result is taken in the
+fourth. A small head searches twice, once for
 itself and once for its partner. Deadlines are compared by the sign of their
 difference, which orders any two that have not passed. The model holds stage
 3 for as long as the port is busy, so it already checks picks that are older
