@@ -261,44 +261,85 @@ module ldpc_collector (
     b_buffer <= a_buffer;
   end
 
-  // Take the column CRC, the coarse shift and the step matrix (stage C)
-  wire [23:0]  column_crc;
-  wire [575:0] rom_matrix;
-  wire [347:0] coarse_shift = {252'd0, b_column} << {b_offset[7:2], 2'd0};
-  reg  [575:0] step_matrix;
+  // Shift the column into place and merge it into the word window
+  // The window keeps its low word until the cycle after that word is
+  // written, because the memories and the CRC take the write from the
+  // window's own register.
+  reg  [351:0] window;
+  reg          window_drop;
+  wire [351:0] placed = {256'd0, b_column} << b_offset[7:0];
+  wire [351:0] window_base = window_drop ? {256'd0, window[351:256]} : window;
+  wire [351:0] merged = (b_first ? 352'd0 : window_base) | placed;
+  wire         window_clock;
 
-  ldpc_crc_column u_crc_column (
-    .column (b_column),
-    .crc    (column_crc)
-  );
-
-  ldpc_crc_step_rom u_crc_step_rom (
-    .lifting_size (b_z),
-    .matrix       (rom_matrix)
-  );
-
-  wire matrix_load = b_valid && b_first;
-  wire matrix_clock;
-
-  ldpc_clock_gate u_matrix_gate (
+  ldpc_clock_gate u_window_gate (
     .clk       (clk_core),
-    .enable    (matrix_load),
+    .enable    (b_valid),
     .test_mode (test_mode),
-    .gated_clk (matrix_clock)
+    .gated_clk (window_clock)
   );
 
-  always @(posedge matrix_clock) begin
-    step_matrix <= rom_matrix;
+  always @(posedge window_clock) begin
+    window <= merged;
+    window_drop <= b_cross;
   end
 
+  // Issue the writes of the finished words
+  wire       write_low = b_valid && (b_cross || b_last);
+  wire       write_high = b_valid && b_write_high;
+  wire [1:0] word = b_offset[9:8];
+  wire [1:0] next_word = word + 2'd1;
+
+  reg [1:0]   write_enable;
+  wire [5:0]  write_address [0:1];
+  wire [255:0] write_data [0:1];
+  wire [1:0]  write_load;
+
+  genvar bank;
+
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_write
+      wire low_here = write_low && (word[0] == bank[0]);
+      wire high_here = write_high && (next_word[0] == bank[0]);
+      wire address_clock;
+      reg [5:0] address;
+      reg high_select;
+
+      assign write_load[bank] = low_here || high_here;
+      assign write_address[bank] = address;
+
+      // Zero the high word above its 96 bits only up to the end of its low
+      // beat, since a high word is always the last word and ends inside
+      // that beat.
+      assign write_data[bank][95:0] = high_select ? window[351:256] : window[95:0];
+      assign write_data[bank][127:96] = window[127:96] & {32{!high_select}};
+      assign write_data[bank][255:128] = window[255:128];
+
+      ldpc_clock_gate u_address_gate (
+        .clk       (clk_core),
+        .enable    (write_load[bank]),
+        .test_mode (test_mode),
+        .gated_clk (address_clock)
+      );
+
+      always @(posedge clk_core) begin
+        if (!rst_n)
+          write_enable[bank] <= 1'b0;
+        else
+          write_enable[bank] <= write_load[bank];
+      end
+
+      always @(posedge address_clock) begin
+        address <= {b_buffer, low_here ? word[1] : next_word[1]};
+        high_select <= !low_here;
+      end
+    end
+  endgenerate
+
   reg         c_valid;
-  reg [23:0]  c_crc;
-  reg [347:0] c_coarse;
-  reg [1:0]   c_fine;
-  reg         c_first;
+  reg         c_first_word;
+  reg         c_write_low;
   reg         c_last;
-  reg [1:0]   c_word;
-  reg         c_cross;
   reg         c_write_high;
   reg [6:0]   c_z;
   reg [5:0]   c_id;
@@ -324,13 +365,9 @@ module ldpc_collector (
   );
 
   always @(posedge c_clock) begin
-    c_crc <= column_crc;
-    c_coarse <= coarse_shift;
-    c_fine <= b_offset[1:0];
-    c_first <= b_first;
+    c_first_word <= word == 2'd0;
+    c_write_low <= b_cross || b_last;
     c_last <= b_last;
-    c_word <= b_offset[9:8];
-    c_cross <= b_cross;
     c_write_high <= b_write_high;
     c_z <= b_z;
     c_id <= b_id;
@@ -340,28 +377,24 @@ module ldpc_collector (
     c_buffer <= b_buffer;
   end
 
-  // Finish the shift and update the CRC state (stage D)
-  reg [23:0]  crc_state;
-  reg [23:0]  crc_step;
+  // Take the CRC over each word as it is written
+  reg  [23:0] crc_state;
+  wire [23:0] crc_low;
+  wire [23:0] crc_high;
 
-  always @(*) begin
-    for (step = 0; step < 24; step = step + 1)
-      crc_step[step] = ^(step_matrix[24 * step +: 24] & crc_state);
-  end
+  ldpc_crc_word u_crc_low (
+    .state      (crc_state & {24{!c_first_word}}),
+    .word       (window[255:0]),
+    .next_state (crc_low)
+  );
 
   always @(posedge clk_core) begin
-    if (c_valid)
-      crc_state <= c_first ? c_crc : crc_step ^ c_crc;
+    if (c_valid && c_write_low)
+      crc_state <= crc_low;
   end
 
-  wire [351:0] fine_shift = {4'd0, c_coarse} << c_fine;
-
   reg         d_valid;
-  reg [351:0] d_shifted;
-  reg         d_first;
   reg         d_last;
-  reg [1:0]   d_word;
-  reg         d_cross;
   reg         d_write_high;
   reg [6:0]   d_z;
   reg [5:0]   d_id;
@@ -387,11 +420,7 @@ module ldpc_collector (
   );
 
   always @(posedge d_clock) begin
-    d_shifted <= fine_shift;
-    d_first <= c_first;
     d_last <= c_last;
-    d_word <= c_word;
-    d_cross <= c_cross;
     d_write_high <= c_write_high;
     d_z <= c_z;
     d_id <= c_id;
@@ -401,67 +430,18 @@ module ldpc_collector (
     d_buffer <= c_buffer;
   end
 
-  // Merge into the word window and issue writes (stage E)
-  reg  [351:0] window;
-  wire [351:0] merged = (d_first ? 352'd0 : window) | d_shifted;
-  wire         window_clock;
-
-  ldpc_clock_gate u_window_gate (
-    .clk       (clk_core),
-    .enable    (d_valid),
-    .test_mode (test_mode),
-    .gated_clk (window_clock)
+  // Fold in a final high word
+  // The window still holds the record's last columns here, because the next
+  // record's first column reaches it two cycles later at the earliest.
+  ldpc_crc_word u_crc_high (
+    .state      (crc_state),
+    .word       ({160'd0, window[351:256]}),
+    .next_state (crc_high)
   );
 
-  always @(posedge window_clock) begin
-    window <= d_cross ? {256'd0, merged[351:256]} : merged;
-  end
-
-  wire       write_low = d_valid && (d_cross || d_last);
-  wire       write_high = d_valid && d_write_high;
-  wire [1:0] next_word = d_word + 2'd1;
+  wire       record_crc_zero = d_write_high ? crc_high == 24'd0 : crc_state == 24'd0;
   wire [9:0] ten_z = {d_z, 3'd0} + {2'd0, d_z, 1'd0};
   wire [2:0] last_beat = 3'((ten_z - 10'd1) >> 7);
-
-  reg [1:0]   write_enable;
-  wire [5:0]  write_address [0:1];
-  wire [255:0] write_data [0:1];
-  wire [1:0]  write_load;
-
-  genvar bank;
-
-  generate
-    for (bank = 0; bank < 2; bank = bank + 1) begin : g_write
-      wire low_here = write_low && (d_word[0] == bank[0]);
-      wire high_here = write_high && (next_word[0] == bank[0]);
-      wire data_clock;
-      reg [5:0] address;
-      reg [255:0] data;
-
-      assign write_load[bank] = low_here || high_here;
-      assign write_address[bank] = address;
-      assign write_data[bank] = data;
-
-      ldpc_clock_gate u_data_gate (
-        .clk       (clk_core),
-        .enable    (write_load[bank]),
-        .test_mode (test_mode),
-        .gated_clk (data_clock)
-      );
-
-      always @(posedge clk_core) begin
-        if (!rst_n)
-          write_enable[bank] <= 1'b0;
-        else
-          write_enable[bank] <= write_load[bank];
-      end
-
-      always @(posedge data_clock) begin
-        address <= {d_buffer, low_here ? d_word[1] : next_word[1]};
-        data <= low_here ? merged[255:0] : {160'd0, merged[351:256]};
-      end
-    end
-  endgenerate
 
   reg         f_ack;
   reg [5:0]   f_id;
@@ -482,7 +462,7 @@ module ldpc_collector (
 
   always @(posedge clk_core) begin
     if (d_valid && d_last) begin
-      f_ack <= crc_state == 24'd0;
+      f_ack <= record_crc_zero;
       f_id <= d_id;
       f_iterations <= d_iterations;
       f_early <= d_early;
@@ -630,7 +610,7 @@ module ldpc_collector (
       if (write_enable[0] || write_enable[1])
         assert (!read_fire || !write_enable[read_bank]) else $error("collector: bank %0d read and written in one cycle", read_bank);
       if (write_low)
-        assert ((d_buffer - free_pointer[4:0]) < buffers_used[4:0] || buffers_used[5]) else $error("collector: write to free buffer %0d", d_buffer);
+        assert ((b_buffer - free_pointer[4:0]) < buffers_used[4:0] || buffers_used[5]) else $error("collector: write to free buffer %0d", b_buffer);
       if (a_valid && !a_first)
         assert (column_count != 4'd10) else $error("collector: more than ten columns in a record");
       if (a_emit && a_last)
