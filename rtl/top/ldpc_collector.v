@@ -204,9 +204,21 @@ module ldpc_collector (
   wire [95:0] a_column = (a_large ? interleaved : {48'd0, a_bits}) & z_mask;
 
   // Keep half 0 and the column position
+  wire half0_load = a_valid && a_large && !a_half;
+  wire half0_clock;
+
+  ldpc_clock_gate u_half0_gate (
+    .clk       (clk_core),
+    .enable    (half0_load),
+    .test_mode (test_mode),
+    .gated_clk (half0_clock)
+  );
+
+  always @(posedge half0_clock) begin
+    half0_bits <= a_bits;
+  end
+
   always @(posedge clk_core) begin
-    if (a_valid && a_large && !a_half)
-      half0_bits <= a_bits;
     if (a_emit) begin
       column_count <= a_index + 4'd1;
       column_offset <= a_end;
@@ -476,10 +488,9 @@ module ldpc_collector (
   // Decoded and expiry records share one queue in the order of their
   // events. Buffers still free in order, because only decoded records hold
   // one and they are done in grant order.
-  reg [15:0] status_table [0:31];
-  reg [2:0]  last_beat_table [0:31];
-  reg [31:0] expiry_flags;
-  reg        head_expiry;
+  wire [19:0] queue_entry [0:31];
+  wire [31:0] expiry_flags;
+  reg         head_expiry;
 
   wire       expiry_take = exp_valid && room;
   wire       queue_push = done_valid || expiry_take;
@@ -491,14 +502,32 @@ module ldpc_collector (
   assign event_ack = done_valid && f_ack;
   assign event_nack = done_valid && !f_ack;
 
-  always @(posedge clk_core) begin
-    if (queue_push) begin
-      status_table[queue_write[4:0]] <= exp_valid ? {8'd0, 1'b1, 1'b0, exp_id}
-                                        : {done_retx, f_core, f_iterations, f_early, done_expired, f_ack, f_id};
-      last_beat_table[queue_write[4:0]] <= exp_valid ? 3'd0 : f_last_beat;
-      expiry_flags[queue_write[4:0]] <= exp_valid;
+  wire [19:0] pushed_entry = exp_valid ? {1'b1, 3'd0, 8'd0, 1'b1, 1'b0, exp_id}
+                            : {1'b0, f_last_beat, done_retx, f_core, f_iterations, f_early, done_expired, f_ack, f_id};
+
+  // Keep each queue entry behind its own clock gate
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_queue
+      wire entry_clock;
+      reg [19:0] value;
+
+      ldpc_clock_gate u_entry_gate (
+        .clk       (clk_core),
+        .enable    (queue_push && (queue_write[4:0] == entry)),
+        .test_mode (test_mode),
+        .gated_clk (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        value <= pushed_entry;
+      end
+
+      assign queue_entry[entry] = value;
+      assign expiry_flags[entry] = value[19];
     end
-  end
+  endgenerate
 
   always @(posedge clk_core) begin
     if (!rst_n) begin
@@ -535,8 +564,10 @@ module ldpc_collector (
   assign record_valid = queue_write != queue_read;
   assign record_expiry = head_expiry;
   assign record_buffer = free_pointer[4:0];
-  assign record_status = status_table[queue_read[4:0]];
-  assign record_last_beat = last_beat_table[queue_read[4:0]];
+  wire [19:0] head_entry = queue_entry[queue_read[4:0]];
+
+  assign record_status = head_entry[15:0];
+  assign record_last_beat = head_entry[18:16];
 
   // Buffer memory
   // Word w of buffer b sits in bank w[0] at address {b, w[1]}, so the two
