@@ -564,10 +564,8 @@ module ldpc_collector (
   assign record_valid = queue_write != queue_read;
   assign record_expiry = head_expiry;
   assign record_buffer = free_pointer[4:0];
-  wire [19:0] head_entry = queue_entry[queue_read[4:0]];
-
-  assign record_status = head_entry[15:0];
-  assign record_last_beat = head_entry[18:16];
+  assign record_status = queue_entry[queue_read[4:0]][15:0];
+  assign record_last_beat = queue_entry[queue_read[4:0]][18:16];
 
   // Buffer memory
   // Word w of buffer b sits in bank w[0] at address {b, w[1]}, so the two
