@@ -24,12 +24,14 @@ module ldpc_earliest (
   endfunction
 
   // Candidates as {valid, slot, deadline}
-  reg  [29:0] entry [0:17];
-  reg  [29:0] level1 [0:8];
-  reg  [29:0] step2 [0:4];
-  reg  [29:0] level3 [0:2];
-  reg  [29:0] step4 [0:1];
-  reg  [29:0] best;
+  // The registered steps are packed vectors, not arrays, so that every
+  // reader of the RTL takes them as plain registers rather than memories.
+  reg  [29:0]  entry [0:17];
+  reg  [29:0]  level1 [0:8];
+  reg  [149:0] step2;
+  reg  [29:0]  level3 [0:2];
+  reg  [59:0]  step4;
+  reg  [29:0]  best;
   integer n;
 
   always @* begin
@@ -37,19 +39,21 @@ module ldpc_earliest (
       entry[n] = {set[n], n[4:0], deadline[24 * n +: 24]};
     for (n = 0; n < 9; n = n + 1)
       level1[n] = better(entry[2 * n], entry[2 * n + 1]);
-    level3[0] = better(step2[0], step2[1]);
-    level3[1] = better(step2[2], step2[3]);
-    level3[2] = step2[4];
+    level3[0] = better(step2[29:0], step2[59:30]);
+    level3[1] = better(step2[89:60], step2[119:90]);
+    level3[2] = step2[149:120];
   end
 
   // Take two compares a step, lower slots first
   always @(posedge clk) begin
-    for (n = 0; n < 4; n = n + 1)
-      step2[n] <= better(level1[2 * n], level1[2 * n + 1]);
-    step2[4] <= level1[8];
-    step4[0] <= better(level3[0], level3[1]);
-    step4[1] <= level3[2];
-    best <= better(step4[0], step4[1]);
+    step2[29:0] <= better(level1[0], level1[1]);
+    step2[59:30] <= better(level1[2], level1[3]);
+    step2[89:60] <= better(level1[4], level1[5]);
+    step2[119:90] <= better(level1[6], level1[7]);
+    step2[149:120] <= level1[8];
+    step4[29:0] <= better(level3[0], level3[1]);
+    step4[59:30] <= level3[2];
+    best <= better(step4[29:0], step4[59:30]);
   end
 
   assign found = best[29];
