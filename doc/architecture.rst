@@ -321,6 +321,27 @@ schedule as built, with the holds of the interlocks, are in the schedule page
 (``doc/schedule.rst``). The workload run of the testbench measures the
 figure.
 
+Size
+----
+
+The requirements estimate 25,000 cells a core and 16,000 for the top's own
+logic. The first synthesis of the core (commit ``d6dfe1d``) gave 73,571
+cells, 25,568 of them registers, since the plan's own registers already come
+to about 25,000 flops: the V2C buffer, the old and new C2V words, the
+accumulators, the pipeline, the rotation table and the scoreboard. The core's
+planned size is therefore about 72,000 cells (71,697 logic cells at commit
+``c3b7d03``), within the 75,000 that the specification's limit of 50,000
+allows in the netlist. The lanes stay at 48: a lifting size of 96 needs at
+least 48 lanes for two beats a circulant, and more lanes buy nothing at Z = 96
+and break the 384-bit bank word.
+
+The first synthesis of the top (commit ``8f1220d``) gave 93,753 cells, most
+of them in queues of load beats that the dispatcher did not need. With one
+output register for each core slot, a search that makes one or two compares
+a cycle, and a collector that checks CRC24B on whole buffer words, the top's
+own logic is about 41,500 cells (commit ``69d29a4``), within the 48,000 that
+its limit of 32,000 allows.
+
 Floorplan
 ---------
 
