@@ -30,11 +30,12 @@ run commit    change                                       WNS ps    TNS ps    c
 1   f31fd39   smaller front end, registered core reset     -146.9    -1,338    58,311
 2   c3b7d03   core outputs from flops                      -126.9    -996      57,454
 3   0ca41ed   registered read addresses in the dispatcher  +28.9     0         58,097
+4   69d29a4   smaller arbiter and collector                +21.6     0         50,241
 === ========= ============================================ ========= ========= ========
 
 Cells are after placement. Hold before the tree was +9.6, +3.7 and +9.9 ps.
-SLVT was 6.2% of the cells in run 3, and the placement's estimate of the
-static drop at SS 0.88%.
+SLVT was 6.2% of the cells in run 3 and 5.8% in run 4, and the
+placement's estimate of the static drop at SS 0.88% and 0.91%.
 
 The ends of runs 1 and 2 were all one path, from ``u_core3/cb_in_ready[0]``
 to ``u_front.u_defer_mem.a_word``, 17 levels after 500 um of wire::
@@ -51,9 +52,12 @@ Size
 ----
 
 The sign-off's size check on run 3's netlist (signoff 1.6d, ``--only
-size``) gives 49,079 logic cells for the top, against at most 48,000 (the
-specification's 32,000 times 1.5): 2.2% over. The core gives 71,697 against
-75,000.
+size``) gave 49,079 logic cells for the top, against at most 48,000 (the
+specification's 32,000 times 1.5): 2.2% over. Run 4 followed with a search of
+two compares a cycle, the deferral records' fields behind their own clock
+gates, and a collector that checks CRC24B on whole buffer words instead of
+columns, and its netlist gives 41,443 logic cells, within the limit. The core
+gives 71,697 against 75,000.
 
 Unchecked
 ---------
