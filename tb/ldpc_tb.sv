@@ -131,6 +131,44 @@ module ldpc_tb;
     .test_mode(test_mode)
   );
 
+  // Lone core for the slot release check
+  // The top gives a core slot a new codeblock only after the collector has
+  // taken the slot's last beat, so a slot that frees itself early never shows
+  // at the top's ports. The backpressure run therefore drives a core of its
+  // own, and its clock runs only in that run.
+  localparam int SIDE_BEATS = 10;
+  localparam int SIDE_HOLD = 200;
+  logic side_on = 1'b0;
+  logic side_done = 1'b0;
+  logic side_rst_n = 1'b0;
+  logic side_in_valid = 1'b0;
+  logic [1:0] side_in_ready;
+  logic [287:0] side_in_llr = '0;
+  logic [39:0] side_in_desc = '0;
+  logic side_out_valid;
+  logic side_out_ready = 1'b0;
+  logic [47:0] side_out_bits;
+  logic [23:0] side_out_status;
+  logic [7:0] side_scan_out;
+  wire clk_side = clk_core & side_on;
+
+  ldpc_core side_core (
+    .clk_core(clk_side),
+    .rst_core_n(side_rst_n),
+    .cb_in_valid(side_in_valid),
+    .cb_in_ready(side_in_ready),
+    .cb_in_llr(side_in_llr),
+    .cb_in_desc(side_in_desc),
+    .cb_out_valid(side_out_valid),
+    .cb_out_ready(side_out_ready),
+    .cb_out_bits(side_out_bits),
+    .cb_out_status(side_out_status),
+    .scan_in(8'd0),
+    .scan_out(side_scan_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0)
+  );
+
   // Case tables
   logic [151:0] word_mem [WORDS_MAX];
   logic [151:0] beat_mem [BEATS_MAX];
@@ -1349,6 +1387,103 @@ module ldpc_tb;
         prefix, word_count, unit_count, beat_count, command_count, records_expected);
   endtask
 
+  // Slot release on the lone core
+  // Slot 1 takes a Z = 24 codeblock at R = 4 with a cap of 1 in half 0, and
+  // its read-out is held at cb_out. The slot must not take a transfer until
+  // its last beat has left, and must be free again soon after.
+  always begin : side_check
+    string name;
+    event never;
+    logic [287:0] llr;
+    logic [39:0] header;
+    int waited;
+    int taken;
+    if (!$value$plusargs("test=%s", name) || name != "backpressure")
+      @(never);
+    side_on = 1'b1;
+    for (int lane = 0; lane < 24; lane++)
+      llr[6*lane +: 6] = 6'd8;
+    for (int lane = 24; lane < 48; lane++)
+      llr[6*lane +: 6] = 6'd0;
+    header = {2'b00, 4'd1, 1'b0, 1'b0, 1'b1, 6'd0, 6'd5, 4'd1, 6'd4, 7'd24, 1'b1, 1'b1};
+
+    // Reset the lone core
+    repeat (4) @(posedge clk_side);
+    side_rst_n <= 1'b1;
+    repeat (2) @(posedge clk_side);
+    $display("bench: lone core, slot 1 release under a held read-out");
+    if (side_in_ready !== 2'b11)
+      fail($sformatf("lone core: cb_in_ready is %b after reset, expected 11", side_in_ready));
+
+    // Load the header and 24 beats, columns 2 to 13, half 1 empty
+    for (int transfer = 0; transfer <= 24; transfer++) begin
+      side_in_valid <= 1'b1;
+      side_in_desc <= (transfer == 0) ? header : 40'd1;
+      side_in_llr <= (transfer % 2 == 1) ? llr : 288'd0;
+      waited = 0;
+      do begin
+        @(posedge clk_side);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("lone core: load transfer %0d not taken in 2000 cycles", transfer));
+          break;
+        end
+      end while (side_in_ready[1] !== 1'b1);
+    end
+    side_in_valid <= 1'b0;
+    side_in_desc <= '0;
+
+    // Hold the read-out and check that the slot stays taken
+    waited = 0;
+    while (side_out_valid !== 1'b1 && waited < 20000) begin
+      @(posedge clk_side);
+      waited++;
+    end
+    if (side_out_valid !== 1'b1)
+      fail("lone core: no read-out beat in 20000 cycles");
+    for (int hold = 0; hold < SIDE_HOLD; hold++) begin
+      @(posedge clk_side);
+      if (side_in_ready[1] !== 1'b0) begin
+        fail($sformatf("lone core: slot 1 ready for a new codeblock %0d cycles into a held read-out, before its beats have left", hold));
+        break;
+      end
+    end
+
+    // Take the beats, then expect the slot to be free
+    side_out_ready <= 1'b1;
+    taken = 0;
+    waited = 0;
+    while (taken < SIDE_BEATS && waited < 1000) begin
+      @(posedge clk_side);
+      waited++;
+      if (side_in_ready[1] !== 1'b0)
+        fail($sformatf("lone core: slot 1 ready for a new codeblock with %0d of %0d beats taken", taken, SIDE_BEATS));
+      if (side_out_valid === 1'b1) begin
+        if (side_out_status !== {2'b00, 1'b1, 7'd24, 1'b0, taken == SIDE_BEATS - 1, taken == 0, 1'b0, 4'd1, 6'd5}
+            || side_out_bits[23:0] !== 24'd0)
+          fail($sformatf("lone core: beat %0d has status %h and bits %h", taken, side_out_status, side_out_bits[23:0]));
+        taken++;
+      end
+    end
+    side_out_ready <= 1'b0;
+    if (taken < SIDE_BEATS)
+      fail($sformatf("lone core: only %0d of %0d read-out beats left", taken, SIDE_BEATS));
+    waited = 0;
+    while (side_in_ready[1] !== 1'b1 && waited < 16) begin
+      @(posedge clk_side);
+      waited++;
+    end
+    if (side_in_ready[1] !== 1'b1)
+      fail("lone core: slot 1 not free 16 cycles after its last beat left");
+    $display("bench: lone core, slot 1 free %0d cycles after its last beat left", waited);
+
+    // Stop the lone core's clock while clk_core is low
+    @(negedge clk_core);
+    side_on = 1'b0;
+    side_done = 1'b1;
+    @(never);
+  end
+
   // Main sequence
 
   // Run once: the block ends in $finish, and it is an always block so that
@@ -1394,6 +1529,8 @@ module ldpc_tb;
     wait_core(256);
     if (outstanding > 0 || record_unit >= 0)
       fail($sformatf("test ended with records still expected for ids%s", pending_ids()));
+    if (test_name == "backpressure" && !side_done)
+      fail("test ended before the lone core's slot release check finished");
     $display("bench: longest ing_ready stall %0d cycles on a first word, %0d inside a codeblock", longest_first_stall, longest_inside_stall);
     $display("bench: %0d records checked, at least %0d expected, %0d units sent, %0d errors", records_done,
       records_expected, units_sent, errors);

@@ -509,7 +509,7 @@ def small():
 
 def rows():
     case = Case("rows", 400000)
-    start(case, "R 4, 5 and 20")
+    start(case, "R 4, 5, 20 and 31")
 
     # Every core slot decodes a codeblock whose bits or iterations turn on
     # bit 1 of LLR lane 13 in the fourth load-buffer entry. All cores are
@@ -555,6 +555,14 @@ def rows():
     more = [case.codeblock(z, r, seed=3200 + n, snr=4.0 if r == 5 else 0.0, limit=10)[0]
             for n, (z, r) in enumerate(((20, 5), (96, 5), (40, 20), (72, 20), (20, 5), (40, 20), (96, 20)))]
     case.send(more)
+    case.wait_records()
+
+    # Thirty-one rows leave out schedule position 21 (row 31) but keep row 30,
+    # so a row field of 30 there would run a row whose column was never loaded.
+    case.note("R 31")
+    last = [case.codeblock(z, 31, seed=3500 + n, snr=0.5, limit=10)[0]
+            for n, z in enumerate((96, 96, 24, 24, 52, 12, 12, 80))]
+    case.send(last)
     case.wait_records()
 
     case.check_counters()
