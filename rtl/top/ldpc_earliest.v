@@ -12,10 +12,10 @@ module ldpc_earliest (
   // Keep the first of two, or the second when it is strictly earlier. Every
   // deadline in the set lies less than 2^23 ticks ahead, so the sign of the
   // difference orders two of them without the time base.
-  // The function keeps no variable of its own: it is called from the
-  // clocked block too, and a static variable would be one net driven from
-  // both blocks in a flattened reading of the RTL.
-  function [29:0] better(input [29:0] first, input [29:0] second);
+  // The function is automatic: it is called from the clocked block too, and
+  // static arguments would be nets driven from both blocks in a flattened
+  // reading of the RTL.
+  function automatic [29:0] better(input [29:0] first, input [29:0] second);
     begin
       if (second[29] && (!first[29] || $signed(second[23:0] - first[23:0]) < 0))
         better = second;
