@@ -153,3 +153,13 @@ ci-equiv: $(BUILD)/ldpc_core/1_synth.v
 
 equiv-top: $(BUILD)/ldpc_top/1_synth.v
 	$(call prove_netlist,ldpc_top,$(BUILD)/ldpc_top,$(TOP_RTL),$(TOP_MACRO_LIBS),clk_core clk_ctrl)
+
+# Time a placed level at the final revision's period
+time-940-%: $(BUILD)/%/3_place.odb
+	LEVEL=$* SDC_FILE=$(SDC_$*) STAGE_INPUT=$(BUILD)/$*/3_place.odb STAGE_OUTPUT=$(BUILD)/$*/period_940 \
+	  CORE_PERIOD=940 REPORT_FILE=$(BUILD)/$*/place_940.txt \
+	  $(PNR) $(PNR_LOG) $(BUILD)/$*/place_940.log scripts/time_at_period.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$*/place_940.log; exit 1; }
+	@grep -v "^group" $(BUILD)/$*/place_940.txt
+
+time-940: time-940-ldpc_core time-940-ldpc_top
