@@ -80,7 +80,9 @@ Review of the first plan
      - serious
      - The base closes bus-structured groups with margin, keeps SLVT under
        20%, and each level is timed at 940 ps before RTL freeze.
-     - Open: the 940 ps timing of the routed base levels.
+     - The 940 ps timing of both placed levels (run 006: the core meets,
+       the top misses on 23 ends in five units, none bus-wide). Open: the same
+       on the routed base levels.
    * - Decoded bits from the last iteration are stored rotated.
      - moderate
      - A read-out pass reads columns 0 to 9 through the shifter with the
@@ -174,8 +176,8 @@ and from the memories' ports as the kit gives them.
      - serious
      - The arbiter pipeline and its priorities are model-checked, and its
        page (``doc/arbiter.rst``) gives each rule.
-     - Open: the Murphi models and the tests made from their
-       counterexamples.
+     - The Murphi models (``make model``) and the testbench's harq, deadline
+       and pairs runs, made from their counterexamples.
    * - Two load engines are tied up for a whole first iteration each, since
        the last column is read late, so freed core slots wait.
      - moderate
@@ -201,7 +203,8 @@ and from the memories' ports as the kit gives them.
      - moderate
      - The specification's floorplan section derives them from the first
        synthesis.
-     - Open: the floorplan section and the placed runs.
+     - The specification's floorplan section and the placed runs 001 to
+       005.
    * - At Z = 2 a codeblock's 20 bits cannot hold a CRC24B.
      - minor
      - Z = 2 is an invalid descriptor, and the codeblock is dropped.
