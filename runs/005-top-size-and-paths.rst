@@ -31,6 +31,7 @@ run commit    change                                       WNS ps    TNS ps    c
 2   c3b7d03   core outputs from flops                      -126.9    -996      57,454
 3   0ca41ed   registered read addresses in the dispatcher  +28.9     0         58,097
 4   69d29a4   smaller arbiter and collector                +21.6     0         50,241
+5   c3a1692   search steps in packed vectors               +20.9     0         49,981
 === ========= ============================================ ========= ========= ========
 
 Cells are after placement. Hold before the tree was +9.6, +3.7 and +9.9 ps.

@@ -31,6 +31,6 @@ At placement, the ECO would need a few tens of resized or added cells, far
 below the allowance. The clock tree and routing will move these figures, so
 the check is to be repeated on the routed base layouts.
 
-The top's database at ``0a4035a`` is the one placed at ``69d29a4``: the two
-commits between them changed only the RTL text of the deadline compare, and
+The top's database at ``0a4035a`` is the one placed at ``c3a1692``: the
+commit between them changed only the RTL text of the deadline compare, and
 synthesis gave the same netlist, so the flow did not place it again.
