@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Round a length in um down to a grid in um.
 proc snap {value grid} {
