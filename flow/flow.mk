@@ -163,3 +163,16 @@ time-940-%: $(BUILD)/%/3_place.odb
 	@grep -v "^group" $(BUILD)/$*/place_940.txt
 
 time-940: time-940-ldpc_core time-940-ldpc_top
+
+# Build the core's clock tree
+$(BUILD)/ldpc_core/4_cts.stamp: $(BUILD)/ldpc_core/3_place.odb FORCE
+	$(call stamp,$@,$< $(SDC_ldpc_core) $(FLOW_COMMON) flow/ldpc_core/setup.tcl flow/ldpc_core/tree_report.tcl flow/ldpc_core/clock.tcl,$(CORE_PERIOD))
+
+$(BUILD)/ldpc_core/4_cts.odb: $(BUILD)/ldpc_core/4_cts.stamp
+	@echo "flow: building the clock tree of ldpc_core"
+	LEVEL=ldpc_core SDC_FILE=$(SDC_ldpc_core) STAGE_INPUT=$(BUILD)/ldpc_core/3_place.odb STAGE_OUTPUT=$(BUILD)/ldpc_core/4_cts \
+	  $(PNR) $(PNR_LOG) $(BUILD)/ldpc_core/4_cts.log flow/ldpc_core/clock.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/ldpc_core/4_cts.log; exit 1; }
+	@grep -h "^cts:" $(BUILD)/ldpc_core/4_cts.log
+
+cts-core: $(BUILD)/ldpc_core/4_cts.odb
