@@ -165,6 +165,8 @@ time-940-%: $(BUILD)/%/3_place.odb
 time-940: time-940-ldpc_core time-940-ldpc_top
 
 # Build the core's clock tree
+.PHONY: cts-core route-core final-core
+
 $(BUILD)/ldpc_core/4_cts.stamp: $(BUILD)/ldpc_core/3_place.odb FORCE
 	$(call stamp,$@,$< $(SDC_ldpc_core) $(FLOW_COMMON) flow/ldpc_core/setup.tcl flow/ldpc_core/tree_report.tcl flow/ldpc_core/clock.tcl,$(CORE_PERIOD))
 
@@ -173,6 +175,37 @@ $(BUILD)/ldpc_core/4_cts.odb: $(BUILD)/ldpc_core/4_cts.stamp
 	LEVEL=ldpc_core SDC_FILE=$(SDC_ldpc_core) STAGE_INPUT=$(BUILD)/ldpc_core/3_place.odb STAGE_OUTPUT=$(BUILD)/ldpc_core/4_cts \
 	  $(PNR) $(PNR_LOG) $(BUILD)/ldpc_core/4_cts.log flow/ldpc_core/clock.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/ldpc_core/4_cts.log; exit 1; }
-	@grep -h "^cts:" $(BUILD)/ldpc_core/4_cts.log
+	@grep -h "^tree:\|^cts:" $(BUILD)/ldpc_core/4_cts.log
 
 cts-core: $(BUILD)/ldpc_core/4_cts.odb
+
+# Route the core
+$(BUILD)/ldpc_core/5_route.stamp: $(BUILD)/ldpc_core/4_cts.odb FORCE
+	$(call stamp,$@,$< $(SDC_ldpc_core) $(FLOW_COMMON) flow/ldpc_core/setup.tcl flow/ldpc_core/tree_report.tcl flow/ldpc_core/route.tcl,$(CORE_PERIOD))
+
+$(BUILD)/ldpc_core/5_route.odb: $(BUILD)/ldpc_core/5_route.stamp
+	@echo "flow: routing ldpc_core"
+	LEVEL=ldpc_core SDC_FILE=$(SDC_ldpc_core) STAGE_INPUT=$(BUILD)/ldpc_core/4_cts.odb STAGE_OUTPUT=$(BUILD)/ldpc_core/5_route \
+	  $(PNR) $(PNR_LOG) $(BUILD)/ldpc_core/5_route.log flow/ldpc_core/route.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/ldpc_core/5_route.log; exit 1; }
+	@grep -h "^global_route:\|^repaired:\|^route:" $(BUILD)/ldpc_core/5_route.log
+
+route-core: $(BUILD)/ldpc_core/5_route.odb
+
+# Write the core's final DEF and GDS
+PYTHON_EXE ?= python3
+
+$(BUILD)/ldpc_core/6_final.stamp: $(BUILD)/ldpc_core/5_route.odb FORCE
+	$(call stamp,$@,$< $(SDC_ldpc_core) $(FLOW_COMMON) flow/ldpc_core/setup.tcl flow/ldpc_core/tree_report.tcl flow/ldpc_core/final.tcl scripts/merge_gds.py,$(CORE_PERIOD))
+
+$(BUILD)/ldpc_core/6_final.gds: $(BUILD)/ldpc_core/6_final.stamp
+	@echo "flow: writing the final layout of ldpc_core"
+	LEVEL=ldpc_core SDC_FILE=$(SDC_ldpc_core) STAGE_INPUT=$(BUILD)/ldpc_core/5_route.odb STAGE_OUTPUT=$(BUILD)/ldpc_core/6_final \
+	  $(PNR) $(PNR_LOG) $(BUILD)/ldpc_core/6_final.log flow/ldpc_core/final.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/ldpc_core/6_final.log; exit 1; }
+	@grep -h "^final:" $(BUILD)/ldpc_core/6_final.log
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/ldpc_core/6_final.def $@ $(MACRO_LEFS_ldpc_core) > $(BUILD)/ldpc_core/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/ldpc_core/6_final_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BUILD)/ldpc_core/6_final_gds.log
+
+final-core: $(BUILD)/ldpc_core/6_final.gds

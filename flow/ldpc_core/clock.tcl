@@ -29,36 +29,60 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -max_skew 30 -apply_ndr none
 
-# Hang each memory on the leaf net of its nearest register
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Find the leaf buffers that buffers alone feed from the clock port
+# A leaf behind a clock gate would stop a memory with that gate's enable.
+proc fed_by_port {net port} {
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $port} {return 1}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {return 0}
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
-set leaf_pins {}
+set leaves {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    lappend leaf_pins $clock_pin
+  if {[string match clkbuf_leaf_* [$inst getName]] && [fed_by_port [[$inst findITerm A] getNet] clk_core]} {
+    lappend leaves $inst
   }
 }
+puts "clock: [llength $leaves] leaf buffers ungated"
+
+# Give each memory a leaf buffer of its own
+# It is fed from the net that feeds the nearest ungated leaf buffer, so the
+# memory is clocked about when the registers are. Hung on a leaf net
+# instead, memories came up to 120 ps late and needed 3,000 more hold buffers.
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set index 0
 foreach {pin root_net} $memory_clocks {
-  lassign [pin_center $pin] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaf_pins {
-    lassign [pin_center $leaf] leaf_x leaf_y
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  $pin connect [$best getNet]
-  puts "clock: [[$pin getInst] getName] on [[$best getNet] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from [[$best getInst] getName]"
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_memory_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "clock: [[$pin getInst] getName] from the feed of [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  incr index
 }
 global_connect
+detailed_placement
 
 # Time against the built tree
 set ::clock_tree_built 1
@@ -67,6 +91,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Report the tree before repair
+report_tree_figures tree $results/4_cts_tree.figures
 
 # Repair setup, then hold
 # Hold is repaired 6 ps past zero because the core's registers time a few
