@@ -34,6 +34,7 @@ and the top's netlist at `0a4035a` equals the one placed at `c3a1692`.
 | pins | wide interfaces on the north edge: ingress, egress, AXI4-Lite | held by the floorplan check | `make check-floorplan-top` |
 | SLVT share | at most 28% (plan: under 20% in the base) | core 3.9%, top 7.6% | run 005 |
 | static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | estimates at placement: core 0.65%, top 1.42% (cores' current left out) | run 005 |
+| testbench coverage | 90% of lines and of branches | 99.9% of lines, 99.5% of branches | sign-off `coverage`, top, `0a4035a` |
 | sign-off | SIGNOFF PASS at every level | not run in full; lock, design, bench and mutants pass on both levels, and so does the early run on both placed levels | CI |
 
 ## What is closed and what is open
@@ -57,7 +58,7 @@ Open:
   of both levels.
 - Scan: every flop is a scan flop and 8 chains are stitched in each level,
   but no shift simulation has run through them.
-- Coverage has not been measured, and gate-level simulation has not run.
+- Gate-level simulation has not run.
 - The 940 ps timing of the base layouts and the ECO revision.
 - Mutants that survive, each with its reason in `tb/README.rst`: three that
   no port can show, and the rest listed there with their tests.
