@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Route globally
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 0.20
 global_route -congestion_iterations 100 -congestion_report_file $results/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_figures global_route $results/5_global_route.figures
