@@ -26,7 +26,8 @@ report_tree_figures repaired $results/5_global_route.figures
 write_db $results/5_global_route.odb
 
 # Stop before detailed routing unless timing is nearly met
-# Global routing itself stops on any overflow.
+# Global routing stops only where an edge lacks real tracks, so overflow
+# against the lowered capacity must be read in the log (GRT-0096).
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 if {$setup_slack < -10 || $hold_slack < -5} {
