@@ -24,6 +24,7 @@ and the top's netlist at `0a4035a` equals the one placed at `c3a1692`.
 | target | specification | measured | from |
 | --- | --- | --- | --- |
 | core clock period | 980 ps (940 ps final) | core placed at +55.9 ps setup slack, top at +20.9 ps (SS, 5% OCV, 3% uncertainty, before the clock tree) | run 005, `c3b7d03` and `c3a1692` |
+| core, routed (clock tree, routing, fill, GDS) | 980 ps at every corner; 0 DRC | +52.8 ps setup, +5.5 ps hold on extracted wires, 0 global overflow, 0 router DRC markers; the sign-off's slack and electrical checks passed the previous route (+69.8 ps, +4.9 ps) | runs 007 and 008, `3232d96` and `becc821` |
 | final period, before the ECO | 940 ps | core +17.1 ps; top -17.9 ps on 23 ends (allowance: 2,532 instances) | run 006 |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,665.6 Mb/s | testbench run `workload` |
 | cycles per slot-iteration at Z = 96, R = 42 | 394 without holds | 401 | `doc/schedule.rst` |
@@ -52,10 +53,14 @@ Closed:
   placement of both levels, within the placed-timing target of the trial
   netlist (no worse than -49 ps).
 - The core's netlist is proved equal to its RTL.
+- The core's clock tree, routing, fill and final DEF and GDS (`make
+  final-core`), with no router DRC marker and positive setup and hold.
 
 Open:
-- Clock trees, routing, GDS, the views for hand-off, and the full sign-off
-  of both levels.
+- The top's clock tree, routing and GDS, the views for hand-off, and the
+  full sign-off of both levels. The core's clock insertion delay is about 347
+  ps at SS against the 200 ps that its abstract and the top's budgets
+  assume, and its hold margin at the memories' inputs is 4.9 ps.
 - Scan: every flop is a scan flop and 8 chains are stitched in each level,
   but no shift simulation has run through them.
 - Gate-level simulation has not run.
