@@ -75,3 +75,60 @@ proc port_bits {name} {
   }
   return $bits
 }
+
+# Give every output port a driver of its own.
+# Synthesis drives equal outputs, such as reserved bits tied low, from one
+# net, and the written netlist then joins the ports with an assign. Inside a
+# block placed at a higher level, that metal joins two pins whose nets the
+# level above keeps apart, which the level above's LVS reads as a short. A
+# port after the first on a tie cell's net gets a tie cell of its own; one
+# on a logic net gets a buffer.
+proc give_ports_own_drivers {buffer_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set count 0
+  foreach net [$block getNets] {
+    set outputs [lmap term [$net getBTerms] {expr {[$term getIoType] eq "OUTPUT" ? $term : [continue]}}]
+    if {[llength $outputs] < 2} {
+      continue
+    }
+    # The port that names the net keeps it.
+    set keep [lsearch -exact [lmap term $outputs {$term getName}] [$net getName]]
+    if {$keep > 0} {
+      set outputs [linsert [lreplace $outputs $keep $keep] 0 [lindex $outputs $keep]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "give_ports_own_drivers: net [$net getName] joins [llength $outputs] output ports and has no driver"
+    }
+    set driver_inst [$driver getInst]
+    set tie [string match TIE* [[$driver_inst getMaster] getName]]
+    lassign [$driver_inst getLocation] x y
+    foreach term [lrange $outputs 1 end] {
+      set name [$term getName]
+      set new_net [odb::dbNet_create $block "port_drive_$count"]
+      if {$tie} {
+        set inst [odb::dbInst_create $block [$driver_inst getMaster] "port_tie_$count"]
+        [$inst findITerm [[$driver getMTerm] getName]] connect $new_net
+      } else {
+        set inst [odb::dbInst_create $block [$db findMaster $buffer_master] "port_buffer_$count"]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $term disconnect
+      $term connect $new_net
+      puts "ports: $name has its own driver [$inst getName] ([[$inst getMaster] getName]), apart from [$net getName]"
+      incr count
+    }
+  }
+  global_connect
+  puts "ports: $count output ports given a driver of their own"
+  return $count
+}

@@ -25,6 +25,7 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+give_ports_own_drivers BUFx2_ASAP7_75t_R
 detailed_placement
 
 # Repair setup before the clock tree
