@@ -50,6 +50,15 @@ if {$SIGNOFF_MODE eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
   if {![info exists ::env(LEAVE_SCAN_FREE)] || !$::env(LEAVE_SCAN_FREE)} {
     set_case_analysis 0 [get_ports scan_en]
+    # Scan data is captured nowhere while scan_en is low: every scan flop
+    # takes D, and a core reads its scan_in only with its scan_en high. The
+    # chains' links from the scan inputs and into the cores are therefore
+    # false in this mode, and are timed in the shift mode. Proof: the
+    # sign-off's equivalence check holds scan_en at 0 and proves the routed
+    # netlist equal to the RTL, which has no chain, so no scan input and no
+    # core's scan_in reaches a captured state. Hold stays checked.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_pins {u_core*/scan_in[*]}]
   } else {
     # The free scan_en only turns between shift and capture, under the 10 ns
     # test clock, so it gets ten cycles of the capturing clock there.
