@@ -106,8 +106,10 @@ set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] [get_ports rs
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 
 # Budget the scan ports
-# They shift at 10 ns and get the ingress share.
-set scan_inputs [get_ports {scan_in[*] scan_en}]
+# They shift at 10 ns and get the ingress share. Chain 0 begins with the
+# control clock's flops (the layout orders each chain by clock), so its
+# input is budgeted against clk_ctrl below.
+set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
@@ -120,6 +122,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set control_outside [at_mean_arrival clk_ctrl]
 set_input_delay {*}$control_outside -max [expr {0.30 * $control_period}] [get_ports rst_ctrl_n]
 set_input_delay {*}$control_outside -min 0 [get_ports rst_ctrl_n]
+set_input_delay {*}$control_outside -max [expr {0.40 * $control_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$control_outside -min 0 [get_ports {scan_in[0]}]
 set control_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
                            s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_input_delay {*}$control_outside -max [expr {0.45 * $control_period}] $control_in
