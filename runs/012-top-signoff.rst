@@ -125,12 +125,13 @@ setup and +6.8 ps hold on extracted wires, 99,567 cells, 51.4%, 0 router
 markers. The top's: +12.2 ps setup, +6.8 ps hold, 57,136 cells, 0 router
 markers.
 
-The core's whole run on its new layout passed, at ``-j 10`` (3,202 s to the
-last group before routing, about an hour in all)::
+The core's whole run on its new layout passed, at ``-j 10``, in 65 minutes
+(3,885 s)::
 
   PASS  slack        36 of 36 items passed, 1868 s
   PASS  drc          3 of 3 items passed, 1879 s
   PASS  ir           2 of 2 items passed, 3202 s
+  PASS  routing      6 of 6 items passed, 3885 s
   SIGNOFF PASS ldpc_core: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 with +45.0 ps of setup, +6.1 ps of hold and 108.8 mW (``runs/signoff.csv``).

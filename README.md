@@ -11,8 +11,9 @@ CRC24B and sends decoded bits with ACK or NACK. The base revision targets
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**ldpc_core is signed off** (SIGNOFF PASS on the layout of `4ea7ff4`, runs
-011 and 012). **ldpc_top is not**: its first whole sign-off run (run 012)
+**ldpc_core is signed off** (SIGNOFF PASS on the layout that the committed
+flow builds, `ce3a5c9`, and before it on that of `4ea7ff4`; runs 011 and
+012). **ldpc_top is not**: its first whole sign-off run (run 012)
 reached every check and failed five. Three of them (LVS, setup, an unbounded
 crossing) are fixed in the flow and constraints since (`d06b3c6` to
 `ce3a5c9`), which changes both layouts; two (power and IR drop) cannot run
