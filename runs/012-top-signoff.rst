@@ -144,6 +144,15 @@ On the top's new layout, sign-off's timing groups ran beside it
   PASS  constrained  19 of 19 items passed, 3911 s
   PASS  sdc          21 of 21 items passed, 3911 s
 
+Once the core's run had passed, LVS and the level check ran on the top's
+new layout (``--only lvs,levels``, ``-j 8``, 25 minutes)::
+
+  PASS  lvs          7 of 7 items passed, 1468 s
+  PASS  levels       1 of 1 items passed, 0 s
+
+so the four shorts are gone, and the level check reads the core's passing
+run on the same GDS.
+
 =============================== ====================================
 figure                          sign-off, top, layout of ``ce3a5c9``
 =============================== ====================================

@@ -41,8 +41,8 @@ project's own checks and the sign-off command. Two layouts are meant:
   run (run 012) and the own checks read these;
 - the layouts of `ce3a5c9` (the committed flow, which `make` builds): ports
   with drivers of their own, and the top's constraints with the scan fixes.
-  The core's whole run passed on it; of the top, sign-off's timing groups
-  were run on it (run 012).
+  The core's whole run passed on it; of the top, sign-off's timing groups,
+  LVS and the level check passed on it in partial runs (run 012).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
@@ -62,7 +62,7 @@ project's own checks and the sign-off command. Two layouts are meant:
 | scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,089 flops; top: 8 chains of 13,798 to 13,811 flops through the four cores, one lockup latch; both shift clean on both layouts | `make scan-shift-core`, `scan-shift-top` |
 | reset | no control output unknown after reset | core and top: every control output known within two edges, on both layouts | `make reset-x-core`, `reset-x-top` |
 | testbench coverage | 90% of lines and of branches | core 99.9% / 99.6%, top 99.95% / 99.5% | sign-off `coverage`, run 012 |
-| sign-off | SIGNOFF PASS at every level | ldpc_core: SIGNOFF PASS (27 checks, layouts of `4ea7ff4` and `ce3a5c9`); ldpc_top: SIGNOFF FAIL on `4ea7ff4` (24 passed; power, ir, lvs, slack and constrained failed); on `ce3a5c9` the timing groups (slack, constrained, exceptions, sdc) pass when run alone, and LVS has not been run again | run 012 |
+| sign-off | SIGNOFF PASS at every level | ldpc_core: SIGNOFF PASS (27 checks, layouts of `4ea7ff4` and `ce3a5c9`); ldpc_top: SIGNOFF FAIL on `4ea7ff4` (24 passed; power, ir, lvs, slack and constrained failed); on `ce3a5c9` the timing groups (slack, constrained, exceptions, sdc), lvs and levels pass in partial runs | run 012 |
 
 ## What is closed and what is open
 
@@ -92,8 +92,8 @@ Open:
   status bits joined inside the core), slack (scan paths timed in one cycle
   in the func mode) and constrained (scan_in[0] budgeted against the wrong
   clock); these are fixed in `d06b3c6` to `ce3a5c9`, and sign-off's timing
-  groups pass on the new layout (run 012), but LVS and the whole run have
-  not been repeated. Its power and IR checks cannot run: the
+  groups, LVS and the level check pass on the new layout (run 012, partial
+  runs), but the whole run has not been repeated on it. Its power and IR checks cannot run: the
   specification's limits for the top give a power for fakeram_256x128,
   which only the cores hold, and the command wants each memory named there
   in the top's layout. Both stand in `signoff/pending`.
