@@ -48,7 +48,7 @@ project's own checks and the sign-off command. Two layouts are meant:
 | --- | --- | --- | --- |
 | core clock period, routed core | 980 ps at every corner | sign-off: +45.0 ps setup (SS), +6.1 ps hold (FF), both modes (layout of `4ea7ff4`: +67.9 and +5.4 ps) | ldpc_core's SIGNOFF PASS, run 012 |
 | core clock period, routed top | 980 ps at every corner | sign-off, layout of `ce3a5c9`: +45.1 ps setup (SS), +6.6 ps hold (FF), slack check passes in both modes; layout of `4ea7ff4`: -169.4 ps on scan paths only, fixed since; flat across both levels (`ce3a5c9`): +12.2 ps setup at SS, and at FF 13 ingress inputs -7.8 ps of hold against the chip-wide mean clock (**missed**, own check) | run 012, `make flat-timing` |
-| final period, before the ECO | 940 ps | routed core: -4.4 ps on 2 ends of the shift-modulo unit (ECO allowance 3,983 instances; +14.0 ps on `4ea7ff4`); routed top on `4ea7ff4`: -0.4 ps on one end of the dispatcher (allowance 2,482) | `make routed-940`, runs 010 and 012 |
+| final period, before the ECO | 940 ps | routed core: -4.4 ps on 2 ends of the shift-modulo unit (ECO allowance 3,983 instances; +14.0 ps on `4ea7ff4`); routed top: -26.6 ps on one end of the arbiter (allowance 2,286; -0.4 ps on one end of the dispatcher on `4ea7ff4`) | `make routed-940`, runs 010 and 012 |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,665.6 Mb/s | testbench run `workload`; sign-off `goals` |
 | core size | 50,000 cells planned (75,000 in the netlist) | 71,697 logic cells | sign-off `size` |
 | top size (own logic) | 32,000 cells planned (48,000 in the netlist) | 41,446 logic cells | sign-off `size`, run 012 |
