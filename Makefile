@@ -14,7 +14,7 @@ include scripts/checks.mk
 include flow/eco.mk
 
 .PHONY: venv roms cases model-test pictures ci ci-signoff-core ci-signoff-top early-core early-top \
-        signoff signoff-core signoff-top own-checks
+        signoff signoff-core signoff-top signoff-core-940 signoff-top-940 own-checks
 
 # Python environment of the generators and the model
 $(VENV)/requirements.txt: scripts/requirements.txt
@@ -82,6 +82,14 @@ signoff-core: $(BUILD)/ldpc_core/6_final.gds
 
 signoff-top: $(BUILD)/ldpc_top/6_final.gds
 	signoff run signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top -j $(SIGNOFF_THREADS)
+
+# Sign off the 940 ps revision, the core's last round first
+signoff-core-940: eco-core $(BUILD)/designs/ldpc_core_940.json
+	signoff run signoff/ldpc_core_940.toml -D round=$(CORE_ECO_ROUNDS) --out $(BUILD)/signoff/ldpc_core_940 -j $(SIGNOFF_THREADS)
+
+signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
+	signoff run signoff/ldpc_top_940.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
+	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS)
 
 own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout-core check-layout-top \
             flat-timing clock-levels check-ir routed-940

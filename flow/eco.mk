@@ -9,7 +9,23 @@ SLVT_LIMIT_PCT ?= 28
 ECO_COUNT = $(PYTHON_EXE) scripts/count_eco_changes.py
 export PNR_ECO_HOOK ?= tools/hooks/eco.tcl
 
-.PHONY: eco-core eco-top eco-core-views eco-count-cases
+.PHONY: eco-core eco-top eco-core-views eco-count-cases eco-designs
+
+# Design descriptions of the revision
+# Each level's description at the revision's clocks, so that sign-off's
+# bench, power activity and period checks run at 940 ps (clk_ctrl at twice
+# the period). Written from the base's, which stays the one source.
+ECO_PERIOD_NS := $(shell python3 -c 'print($(ECO_PERIOD) / 1000)')
+ECO_CTRL_NS := $(shell python3 -c 'print(2 * $(ECO_PERIOD) / 1000)')
+ECO_CLOCKS_ldpc_core = clk_core=$(ECO_PERIOD_NS)
+ECO_CLOCKS_ldpc_top = clk_core=$(ECO_PERIOD_NS) clk_ctrl=$(ECO_CTRL_NS)
+
+$(BUILD)/designs/%_940.json: designs/%.json scripts/revision_design.py FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/revision_design.py $< $@.new $(ECO_CLOCKS_$*)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-designs: $(BUILD)/designs/ldpc_core_940.json $(BUILD)/designs/ldpc_top_940.json
 
 # Start and parasitics of a round
 # Round 1 starts from the base's final layout, timed on sign-off's

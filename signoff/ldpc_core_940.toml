@@ -1,6 +1,6 @@
 # ldpc_core sign-off configuration at 940 ps
 include = "signoff/ldpc_core_940.limits.toml"
-design = "designs/ldpc_core.json"
+design = "$build/designs/ldpc_core_940.json"
 
 # The round to judge, and the build folder that holds it
 [vars]

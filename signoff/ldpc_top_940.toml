@@ -1,6 +1,6 @@
 # ldpc_top sign-off configuration at 940 ps
 include = "signoff/ldpc_top_940.limits.toml"
-design = "designs/ldpc_top.json"
+design = "$build/designs/ldpc_top_940.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
 # The rounds to judge, the top's and the core's that it places, and the
