@@ -9,7 +9,7 @@ SLVT_LIMIT_PCT ?= 28
 ECO_COUNT = $(PYTHON_EXE) scripts/count_eco_changes.py
 export PNR_ECO_HOOK ?= tools/hooks/eco.tcl
 
-.PHONY: eco-core eco-top eco-core-views eco-count-cases eco-designs
+.PHONY: eco-core eco-top eco-core-views eco-count-cases eco-designs views-940 own-checks-940
 
 # Design descriptions of the revision
 # Each level's description at the revision's clocks, so that sign-off's
@@ -141,3 +141,58 @@ eco-count-cases:
 	    echo "eco: $$case was not caught"; exit 1; fi; \
 	done
 	@echo "eco: every round over its limit was caught and the one within it passed"
+
+# Write the views of the top's last round, one session for each corner
+# The top reads the core's views of the revision, all three corners.
+TOP_ECO_LAST = $(BUILD)/ldpc_top_940/round$(TOP_ECO_ROUNDS)
+
+$(TOP_ECO_LAST)/abstract.stamp: $(TOP_ECO_LAST)/6_final.gds $(CORE_ECO_LAST)/abstract/ldpc_core.lef FORCE
+	$(call stamp,$@,$(TOP_ECO_LAST)/6_final.odb $(TOP_ECO_LAST)/6_final.spef $(SDC_ldpc_top) flow/ldpc_top/abstract.tcl \
+	  $(CORE_ECO_LAST)/abstract/ldpc_core_SS.lib $(CORE_ECO_LAST)/abstract/ldpc_core_TT.lib \
+	  $(CORE_ECO_LAST)/abstract/ldpc_core_FF.lib,$(ECO_PERIOD))
+
+$(TOP_ECO_LAST)/abstract/ldpc_top.lef: $(TOP_ECO_LAST)/abstract.stamp
+	@mkdir -p $(dir $@)
+	@for corner in SS TT FF; do \
+	  echo "eco: writing the top's $$corner view"; \
+	  SDC_FILE=$(SDC_ldpc_top) STAGE_INPUT=$(TOP_ECO_LAST)/6_final.odb SPEF_FILE=$(TOP_ECO_LAST)/6_final.spef \
+	    STAGE_OUTPUT=$(TOP_ECO_LAST)/abstract/ldpc_top VIEW_CORNER=$$corner CORE_VIEWS=$(CORE_ECO_LAST)/abstract \
+	    CORE_PERIOD=$(ECO_PERIOD) $(PNR) $(PNR_LOG) $(TOP_ECO_LAST)/abstract/$$corner.log flow/ldpc_top/abstract.tcl > /dev/null \
+	    || { tail -30 $(TOP_ECO_LAST)/abstract/$$corner.log; exit 1; }; \
+	done
+
+# Gather the revision's hand-off views, its ECO scripts and change counts
+views-940: $(TOP_ECO_LAST)/abstract/ldpc_top.lef $(CORE_ECO_LAST)/abstract/ldpc_core.lef \
+           $(CORE_ECO_LAST)/changes.txt $(TOP_ECO_LAST)/changes.txt
+	@rm -rf $(VIEWS)/940; mkdir -p $(VIEWS)/940/eco
+	for last in $(CORE_ECO_LAST) $(TOP_ECO_LAST); do \
+	  level=$$(basename $$(dirname $$last)); level=$${level%_940}; \
+	  cp $$last/6_final.gds $(VIEWS)/940/$$level.gds; \
+	  cp $$last/6_final.v $(VIEWS)/940/$$level.v; \
+	  cp $$last/6_final.spef $(VIEWS)/940/$$level.spef; \
+	  cp $$last/abstract/$$level.lef $(VIEWS)/940/$$level.lef; \
+	  for corner in SS TT FF; do cp $$last/abstract/$${level}_$$corner.lib $(VIEWS)/940/; done; \
+	  cp constraints/$$level.sdc $(VIEWS)/940/$$level.sdc; \
+	  cp flow/$$level/eco.tcl $(VIEWS)/940/eco/$${level}_eco.tcl; \
+	done
+	cp flow/eco.mk $(PNR_ECO_HOOK) $(VIEWS)/940/eco/
+	for level in ldpc_core ldpc_top; do \
+	  rounds=$(CORE_ECO_ROUNDS); [ $$level = ldpc_top ] && rounds=$(TOP_ECO_ROUNDS); \
+	  for round in $$(seq 1 $$rounds); do \
+	    cp $(BUILD)/$${level}_940/round$$round/changes.txt $(VIEWS)/940/eco/$${level}_round$${round}_changes.txt; \
+	  done; \
+	done
+	@echo "views: the constraints are the base's, read with CORE_PERIOD = $(ECO_PERIOD)" > $(VIEWS)/940/README.txt
+	@ls $(VIEWS)/940 $(VIEWS)/940/eco
+
+# Run the own checks on the revision's layouts
+# The same checks as the base's, on the last rounds, timed at the revision's
+# period and compared with the revision's own sign-off reports.
+REVISION_940 = CORE_PERIOD=$(ECO_PERIOD) CHECKS=$(BUILD)/checks_940 SIM_DIR=$(BUILD)/sim_940 \
+  CORE_FINAL=$(CORE_ECO_LAST)/6_final TOP_FINAL=$(TOP_ECO_LAST)/6_final \
+  CORE_NETLIST=$(CORE_ECO_LAST)/6_final.v TOP_NETLIST=$(TOP_ECO_LAST)/6_final.v \
+  CORE_LEVEL_REPORT=$(BUILD)/signoff/ldpc_core_940/report.json TOP_LEVEL_REPORT=$(BUILD)/signoff/ldpc_top_940/report.json
+
+own-checks-940:
+	$(MAKE) -k --no-print-directory $(REVISION_940) scan-shift-core scan-shift-top reset-x-core reset-x-top \
+	  check-layout-core check-layout-top flat-timing clock-levels check-ir

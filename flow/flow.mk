@@ -32,7 +32,7 @@ endef
 FORCE:
 .SECONDARY:
 
-.PHONY: abstract-top views
+.PHONY: abstract-top views views-980
 .PHONY: FORCE synth-core floorplan-core place-core synth-top floorplan-top place-top \
         abstract-core picture-core picture-top check-floorplan-core check-floorplan-top \
         check-floorplan-cases ci-flow ci-equiv equiv-top
@@ -285,7 +285,7 @@ $(BUILD)/ldpc_top/abstract/ldpc_top.lef: $(BUILD)/ldpc_top/abstract.stamp
 	@for corner in SS TT FF; do \
 	  echo "flow: writing the top's $$corner view"; \
 	  SDC_FILE=$(SDC_ldpc_top) STAGE_INPUT=$(BUILD)/ldpc_top/6_final.odb SPEF_FILE=$(BUILD)/ldpc_top/6_final.spef \
-	    STAGE_OUTPUT=$(BUILD)/ldpc_top/abstract/ldpc_top VIEW_CORNER=$$corner \
+	    STAGE_OUTPUT=$(BUILD)/ldpc_top/abstract/ldpc_top VIEW_CORNER=$$corner CORE_VIEWS=$(BUILD)/ldpc_core/abstract \
 	    $(PNR) $(PNR_LOG) $(BUILD)/ldpc_top/abstract/$$corner.log flow/ldpc_top/abstract.tcl > /dev/null \
 	    || { tail -30 $(BUILD)/ldpc_top/abstract/$$corner.log; exit 1; }; \
 	done
@@ -293,15 +293,19 @@ $(BUILD)/ldpc_top/abstract/ldpc_top.lef: $(BUILD)/ldpc_top/abstract.stamp
 abstract-top: $(BUILD)/ldpc_top/abstract/ldpc_top.lef
 
 # Gather the hand-off views of both levels
+# The base revision's views go into views/980 and the 940 ps revision's,
+# with its ECO scripts and change counts, into views/940 (flow/eco.mk).
 VIEWS = $(BUILD)/views
-views: $(BUILD)/ldpc_top/abstract/ldpc_top.lef $(BUILD)/ldpc_core/abstract/ldpc_core.lef
-	@mkdir -p $(VIEWS)
+views: views-980 views-940
+
+views-980: $(BUILD)/ldpc_top/abstract/ldpc_top.lef $(BUILD)/ldpc_core/abstract/ldpc_core.lef
+	@rm -rf $(VIEWS)/980; mkdir -p $(VIEWS)/980
 	for level in ldpc_core ldpc_top; do \
-	  cp $(BUILD)/$$level/6_final.gds $(VIEWS)/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/$$level.spef; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(VIEWS)/$$level.lef; \
-	  for corner in SS TT FF; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/; done; \
-	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc; \
+	  cp $(BUILD)/$$level/6_final.gds $(VIEWS)/980/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/980/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/980/$$level.spef; \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(VIEWS)/980/$$level.lef; \
+	  for corner in SS TT FF; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/980/; done; \
+	  cp constraints/$$level.sdc $(VIEWS)/980/$$level.sdc; \
 	done
-	@ls $(VIEWS)
+	@ls $(VIEWS)/980

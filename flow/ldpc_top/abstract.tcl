@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
-set core_views [file dirname [file dirname [file dirname $::env(STAGE_OUTPUT)]]]/ldpc_core/abstract
+set core_views $::env(CORE_VIEWS)
 
 # Read the one corner of this view
 foreach vt {L R SL} {
@@ -19,7 +19,19 @@ read_liberty $core_views/ldpc_core_$corner.lib
 
 # Time the routed top on its extracted wires
 read_db $::env(STAGE_INPUT)
+
+# Read the constraints without the inputs' driving cell
+# A view counts the driving cell of an input into every arc from it, the
+# clock's too, so that the chip would read hold at the top about 25 ps better
+# than the layout gives. The view is written as if each input were driven
+# ideally, and the chip's own driver is timed by the chip.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  puts "abstract: set_driving_cell $args left out of the view"
+}
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
