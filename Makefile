@@ -72,9 +72,11 @@ runs/%_congestion.png: congestion-picture-%
 pictures: runs/ldpc_core_place.png runs/ldpc_top_place.png runs/ldpc_core_final.png runs/ldpc_top_final.png \
           runs/ldpc_core_congestion.png runs/ldpc_top_congestion.png
 
-# Sign off both levels from their final layouts, then run the own checks
-# The core's run comes first, because the top's run reads its report. A
-# failing step does not stop the others, and make fails at the end.
+# Sign off both levels of both revisions, then run the own checks
+# Each level's core run comes before its top's, because the top's run reads
+# the core's report. The runs go one at a time, since a top's run alone
+# takes about 21 GB. A failing step does not stop the others, and make fails
+# at the end.
 SIGNOFF_THREADS ?= 5
 
 signoff-core: $(BUILD)/ldpc_core/6_final.gds
@@ -97,6 +99,8 @@ own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout
 signoff:
 	@status=0; \
 	$(MAKE) signoff-core || status=1; \
+	$(MAKE) signoff-core-940 || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks views || status=1; \
+	$(MAKE) signoff-top-940 || status=1; \
+	$(MAKE) -k own-checks own-checks-940 views || status=1; \
 	exit $$status
