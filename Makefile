@@ -76,7 +76,7 @@ pictures: runs/ldpc_core_place.png runs/ldpc_top_place.png runs/ldpc_core_final.
 # Each level's core run comes before its top's, because the top's run reads
 # the core's report. The runs go one at a time, since a top's run alone
 # takes about 21 GB. A failing step does not stop the others, and make fails
-# at the end.
+# at the end. REVISIONS = 980 or 940 runs one revision alone.
 SIGNOFF_THREADS ?= 5
 
 signoff-core: $(BUILD)/ldpc_core/6_final.gds
@@ -96,11 +96,14 @@ signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
 own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout-core check-layout-top \
             flat-timing clock-levels check-ir routed-940
 
+REVISIONS ?= 980 940
+revision = $(if $(filter $1,$(REVISIONS)),$2)
+
 signoff:
 	@status=0; \
-	$(MAKE) signoff-core || status=1; \
-	$(MAKE) signoff-core-940 || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-top-940 || status=1; \
-	$(MAKE) -k own-checks own-checks-940 views || status=1; \
+	$(call revision,980,$(MAKE) signoff-core || status=1;) \
+	$(call revision,940,$(MAKE) signoff-core-940 || status=1;) \
+	$(call revision,980,$(MAKE) signoff-top || status=1;) \
+	$(call revision,940,$(MAKE) signoff-top-940 || status=1;) \
+	$(MAKE) -k $(call revision,980,own-checks views-980) $(call revision,940,own-checks-940 views-940) || status=1; \
 	exit $$status
