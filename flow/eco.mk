@@ -34,7 +34,16 @@ eco-designs: $(BUILD)/designs/ldpc_core_940.json $(BUILD)/designs/ldpc_top_940.j
 # $(call eco_start,LEVEL,ROUND) without the extension
 eco_start = $(if $(filter 1,$2),$(BUILD)/$1/6_final,$(BUILD)/$1_940/round$(call eco_before,$2)/6_final)
 eco_before = $(word $1,0 1 2 3 4 5 6 7 8)
-eco_spef = $(if $(filter 1,$2),$(BUILD)/signoff/$1/parasitics/$3.spef,$(call eco_start,$1,$2).spef)
+eco_spef = $(if $(filter 1,$2),$(BUILD)/signoff/$1_extract/parasitics/$3.spef,$(call eco_start,$1,$2).spef)
+
+# Sign-off's extraction of the base, which round 1 reads
+# Sign-off's parasitics check alone, in a folder of its own, so that the
+# revision does not wait for the base's whole run. Its wires equal those of
+# the base's whole run: on the core of run 015 the two SPEFs differ only in
+# their date line.
+$(BUILD)/signoff/%_extract/parasitics/SS.spef: $(BUILD)/%/6_final.gds
+	signoff run signoff/$*.toml --only parasitics --out $(BUILD)/signoff/$*_extract -j $(SIGNOFF_THREADS)
+	$(call need,$@ $(@D)/FF.spef)
 eco_after_count = $(if $(filter 1,$2),,$(BUILD)/$1_940/round$(call eco_before,$2)/changes.txt)
 
 # The top's rounds take the core's views from their own folder, where the
@@ -51,7 +60,8 @@ ECO_BLOCKS_ldpc_top = ldpc_core=$(ECO_CORE_GDS)
 # Repair, route and extract one round
 # $(call eco_round,LEVEL,ROUND)
 define eco_round
-$(BUILD)/$1_940/round$2/6_final.stamp: $(call eco_start,$1,$2).odb $(call eco_after_count,$1,$2) $(ECO_VIEWS_$1) FORCE
+$(BUILD)/$1_940/round$2/6_final.stamp: $(call eco_start,$1,$2).odb $(call eco_after_count,$1,$2) $(ECO_VIEWS_$1) \
+  $(if $(filter 1,$2),$(BUILD)/signoff/$1_extract/parasitics/SS.spef) FORCE
 	$$(call stamp,$$@,$(call eco_start,$1,$2).odb $(call eco_spef,$1,$2,SS) $(call eco_spef,$1,$2,FF) $$(SDC_$1) \
 	  $$(FLOW_COMMON) flow/$1/setup.tcl flow/ldpc_core/tree_report.tcl flow/$1/eco.tcl $$(PNR_ECO_HOOK) $(ECO_VIEWS_$1),$$(ECO_PERIOD) $$(ECO_LIMIT_PCT) $$(SLVT_LIMIT_PCT))
 
