@@ -76,22 +76,25 @@ pictures: runs/ldpc_core_place.png runs/ldpc_top_place.png runs/ldpc_core_final.
 # Each level's core run comes before its top's, because the top's run reads
 # the core's report. The runs go one at a time, since a top's run alone
 # takes about 21 GB. A failing step does not stop the others, and make fails
-# at the end. REVISIONS = 980 or 940 runs one revision alone.
+# at the end. REVISIONS = 980 or 940 runs one revision alone, and
+# SIGNOFF_FLAGS = --record writes each run's figures to runs/signoff.csv,
+# as a configuration's first run must.
 SIGNOFF_THREADS ?= 5
+SIGNOFF_FLAGS ?=
 
 signoff-core: $(BUILD)/ldpc_core/6_final.gds
-	signoff run signoff/ldpc_core.toml --out $(BUILD)/signoff/ldpc_core -j $(SIGNOFF_THREADS)
+	signoff run signoff/ldpc_core.toml --out $(BUILD)/signoff/ldpc_core -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(BUILD)/ldpc_top/6_final.gds
-	signoff run signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Sign off the 940 ps revision, the core's last round first
 signoff-core-940: eco-core $(BUILD)/designs/ldpc_core_940.json
-	signoff run signoff/ldpc_core_940.toml -D round=$(CORE_ECO_ROUNDS) --out $(BUILD)/signoff/ldpc_core_940 -j $(SIGNOFF_THREADS)
+	signoff run signoff/ldpc_core_940.toml -D round=$(CORE_ECO_ROUNDS) --out $(BUILD)/signoff/ldpc_core_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
 	signoff run signoff/ldpc_top_940.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
-	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS)
+	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout-core check-layout-top \
             flat-timing clock-levels check-ir routed-940

@@ -17,14 +17,55 @@ Both resets are synchronous and active low. Hold each asserted for at least
 four cycles of its own clock, with its clock running. You can reset either
 domain alone, with the outcomes that the interface specification gives.
 
-The block's clock tree is deep. Each core's tree takes about 315 ps at SS
-from its clock pin, and the top's tree is balanced to that, so the top's
-registers are clocked about 645 ps after clk_core reaches the block's pin
-(SS, extracted wires of the layouts of ``7c6f8d5``), and clk_ctrl's
-registers within 10 ps of them. The port budgets count from
-the mean arrival at the registers, so an abutting block sees the block's
-ports as if clocked at that mean. The block's timing views
-(``make views``) carry these latencies.
+The block's clock tree is deep. Each core's tree takes 314.9 to 318.0 ps
+at SS from its clock pin, and the top's tree is balanced to that: the top's
+registers that face the cores are clocked at a mean of 638 to 651 ps after
+clk_core reaches the block's pin at SS, and 355 to 363 ps at FF, and each
+core's port registers within 21.5 ps of them (``make clock-levels`` on the
+layouts of ``6742397`` and ``06fcf06``, which both revisions share).
+clk_ctrl's registers are clocked within 10 ps of clk_core's. The port
+budgets count from the mean arrival at the registers, so an abutting block
+sees the block's ports as if clocked at that mean. The block's timing views
+(``make views``) carry these latencies; they are written one corner a
+session, from constraints without the inputs' driving cell.
+
+Revisions
+---------
+
+Two revisions ship. The base revision runs clk_core at 980 ps and the final
+revision at 940 ps, each with clk_ctrl at twice the period. ``make views``
+writes each revision's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and
+constraints into ``build/views/980`` and ``build/views/940``; the second
+also holds the ECO scripts and the count of instances that each round
+changed. The constraints are the same file for both, read with
+``CORE_PERIOD`` at 980 or 940.
+
+=============================== ====================== ======================
+item                            base, 980 ps           final, 940 ps
+=============================== ====================== ======================
+clk_core / clk_ctrl period      980 / 1,960 ps         940 / 1,880 ps
+ingress, outside the block      392 ps (40%)           376 ps (40%)
+egress, outside the block       490 ps (50%)           470 ps (50%)
+AXI4-Lite, outside the block    882 ps (45% of ctrl)   846 ps (45% of ctrl)
+resets, outside the block       30% of their clock     30% of their clock
+scan ports, outside the block   40% of their clock     40% of their clock
+core ports, outside the core    input 294 ps (30%),    input 282 ps (30%),
+                                output 490 ps (50%)    output 470 ps (50%)
+clock insertion, core           314.9 to 318.0 ps SS   the same layout
+top registers at the cores      638 to 651 ps SS,      the same layout
+                                355 to 363 ps FF
+power, sign-off (TT workload)   core 109.1 mW; top     see the run record
+                                510.0 mW with cores    of the revision
+static IR drop, sign-off        core 0.27%; top 1.25%  see the run record
+                                VDD, 1.28% VSS         of the revision
+ECO rounds                      none                   one a level, no
+                                                       instance changed
+=============================== ====================== ======================
+
+The base revision's figures come from its sign-off runs (run 015). The final
+revision's rounds found both levels within 940 ps on sign-off's extraction
+of the base and changed no instance, so its layouts, netlists and views are
+the base's; its own sign-off figures are in its run record (run 016).
 
 Rate dematcher
 --------------
