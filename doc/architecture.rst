@@ -459,3 +459,20 @@ test_mode are high and both clocks run at 10 ns. Every flop is scanned, with
 8 chains in each core and 8 top-level chains. Clock gates are the kit's ICG
 cell behind the wrapper ``ldpc_clock_gate``, with the test enable tied to
 test_mode.
+
+The final revision
+~~~~~~~~~~~~~~~~~~
+
+The final revision reaches 940 ps by timing ECO rounds on the base's routed
+databases. A round may resize cells, swap their threshold voltage and add
+buffers, hold repair included; the netlist's function, the floorplan, the
+pins, the memories, the power grid and the clock tree stay as the base
+built them, and so do the base's RTL and scripts. A round changes at most
+4% of a level's instances (fill and taps aside), keeps SLVT at most 28% of
+the level's cells, is proved equivalent to the frozen RTL and is signed off
+under the base's limits with the faster clocks. The core's rounds come
+first; the top's rounds then read the core's views of its last round.
+
+The base was closed with enough margin that both levels meet 940 ps on
+sign-off's own extraction of the base, so the first round of each level
+changes nothing, and the final revision's layouts are the base's.

@@ -54,18 +54,20 @@ core ports, outside the core    input 294 ps (30%),    input 282 ps (30%),
 clock insertion, core           314.9 to 318.0 ps SS   the same layout
 top registers at the cores      638 to 651 ps SS,      the same layout
                                 355 to 363 ps FF
-power, sign-off (TT workload)   core 109.1 mW; top     see the run record
-                                510.0 mW with cores    of the revision
-static IR drop, sign-off        core 0.27%; top 1.25%  see the run record
-                                VDD, 1.28% VSS         of the revision
+power, sign-off (TT workload)   core 109.1 mW; top     core 112.4 mW; top
+                                510.0 mW with cores    524.7 mW with cores
+static IR drop, sign-off        core 0.27%; top 1.25%  core 0.29%; top 1.29%
+                                VDD, 1.28% VSS         VDD, 1.32% VSS
 ECO rounds                      none                   one a level, no
                                                        instance changed
 =============================== ====================== ======================
 
-The base revision's figures come from its sign-off runs (run 015). The final
-revision's rounds found both levels within 940 ps on sign-off's extraction
-of the base and changed no instance, so its layouts, netlists and views are
-the base's; its own sign-off figures are in its run record (run 016).
+The base revision's figures come from its sign-off runs (run 015), the
+final revision's from its runs at 940 ps (run 016). The final revision's
+rounds found both levels within 940 ps on sign-off's extraction of the base
+and changed no instance, so its layouts, netlists and timing views are the
+base's. The drop is the static drop over the die with ideal supplies at the
+top's M7 pins; the top's figure includes the cores' current.
 
 Rate dematcher
 --------------

@@ -64,6 +64,9 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 015 ldpc_top  06fcf06   balanced   +47.0    0        +5.8     70        0        342,054   57,351   71.2%
 015 ldpc_top  06fcf06   final 940  +18.0    0        n/a      70        0        342,054   57,351   71.2%
 015 ldpc_top  06fcf06   sign-off   +51.0    0        +6.4     n/a       0        342,054   57,351   71.2%
+016 ldpc_core 8c7d2a5   eco 940    +13.8    0        +13.7    n/a       0        36,156    81,640   48.0%
+016 ldpc_core 8c7d2a5   s-off 940  +20.5    0        +13.6    n/a       0        36,156    81,640   48.0%
+016 ldpc_top  8c7d2a5   eco 940    +18.0    0        +5.8     n/a       0        342,054   57,351   71.2%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -111,6 +114,11 @@ wrote over its log.
 Run 015 rebuilt the top on that core. Its balanced row is the top after the
 balance stage, which moves only the delay buffers at the cores' clock pins,
 so its overflow is that of the route before it.
+
+Run 016 is the final revision at 940 ps. Its eco rows are the first ECO
+round of each level, on the flow's own extraction of the round (the round
+changed no instance, so the layout is the base's, with no global route to
+report), and its s-off row the sign-off command's own figures at 940 ps.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the
