@@ -25,6 +25,7 @@ step() {
 }
 
 step "model and schedule self-checks" make -s model-test
+step "ECO change count and its rounds over the limit" make -s eco-count-cases
 step "core sign-off: lock, design, bench, mutants" make -s ci-signoff-core
 step "top sign-off: lock, design, bench, mutants" make -s ci-signoff-top
 step "core flow through placement, floorplan check and its wrong floorplans" make -s ci-flow
