@@ -36,22 +36,29 @@ cases: venv
 model-test: venv
 	$(PYTHON) -m pytest -q model/test_model.py
 
+# Run the sign-off command without the flow's variables
+# The flow exports the period, the mode and LEAVE_SCAN_FREE for its own
+# sessions; sign-off must read the constraints as they stand, with its own
+# mode's variables alone. A run of the core through make with them left in
+# timed 128,199 ends with scan left free, against 103,490 (run 016).
+SIGNOFF_RUN = env -u CORE_PERIOD -u SIGNOFF_MODE -u LEAVE_SCAN_FREE -u MODEL_VIEW signoff run
+
 # Run the sign-off groups that every landing must pass
 # Mutants run from the first landing whose testbench passed.
 ci-signoff-core:
-	signoff run signoff/ldpc_core.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_core
+	$(SIGNOFF_RUN) signoff/ldpc_core.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_core
 
 ci-signoff-top:
-	signoff run signoff/ldpc_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF_RUN) signoff/ldpc_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
 
 CI_GROUPS ?= lock,design,bench,mutants
 
 # Hold each level's constraints to its limits before routing
 early-core: $(BUILD)/ldpc_core/3_place.odb
-	signoff run signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/3_place.def --out $(BUILD)/signoff/early_core
+	$(SIGNOFF_RUN) signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/3_place.def --out $(BUILD)/signoff/early_core
 
 early-top: $(BUILD)/ldpc_top/1_synth.v
-	signoff run signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/1_synth.v --out $(BUILD)/signoff/early_top
+	$(SIGNOFF_RUN) signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/1_synth.v --out $(BUILD)/signoff/early_top
 
 # Run every check of a landing, counting passes and failures
 ci:
@@ -83,17 +90,17 @@ SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS ?=
 
 signoff-core: $(BUILD)/ldpc_core/6_final.gds
-	signoff run signoff/ldpc_core.toml --out $(BUILD)/signoff/ldpc_core -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/ldpc_core.toml --out $(BUILD)/signoff/ldpc_core -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(BUILD)/ldpc_top/6_final.gds
-	signoff run signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Sign off the 940 ps revision, the core's last round first
 signoff-core-940: eco-core $(BUILD)/designs/ldpc_core_940.json
-	signoff run signoff/ldpc_core_940.toml -D round=$(CORE_ECO_ROUNDS) --out $(BUILD)/signoff/ldpc_core_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/ldpc_core_940.toml -D round=$(CORE_ECO_ROUNDS) --out $(BUILD)/signoff/ldpc_core_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
-	signoff run signoff/ldpc_top_940.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
+	$(SIGNOFF_RUN) signoff/ldpc_top_940.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
 	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout-core check-layout-top \

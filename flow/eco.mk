@@ -42,7 +42,7 @@ eco_spef = $(if $(filter 1,$2),$(BUILD)/signoff/$1_extract/parasitics/$3.spef,$(
 # the base's whole run: on the core of run 015 the two SPEFs differ only in
 # their date line.
 $(BUILD)/signoff/%_extract/parasitics/SS.spef: $(BUILD)/%/6_final.gds
-	signoff run signoff/$*.toml --only parasitics --out $(BUILD)/signoff/$*_extract -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_RUN) signoff/$*.toml --only parasitics --out $(BUILD)/signoff/$*_extract -j $(SIGNOFF_THREADS)
 	$(call need,$@ $(@D)/FF.spef)
 eco_after_count = $(if $(filter 1,$2),,$(BUILD)/$1_940/round$(call eco_before,$2)/changes.txt)
 
