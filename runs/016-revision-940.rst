@@ -142,11 +142,26 @@ hold at FF, 112.4 mW (109.1 mW at 980 ps), drop 0.29%, the bench's
 workload at 940 ps 1,736.5 Mb/s. The frozen row was added to the pending
 list during the run, after the check had started. The record check fails a
 configuration's first run made without ``--record``; ``make signoff`` now
-takes ``SIGNOFF_FLAGS=--record`` for that. A run of only the bench, size,
-placement, power, slack, constrained and exceptions checks with
-``--record`` wrote a row whose timed ends (103,490) and exceptions (4, no
-excepted end) differ from a whole run's (128,199; 7 and 98,836), so that row
-was not kept.
+takes ``SIGNOFF_FLAGS=--record`` for that.
+
+This run was started through ``make signoff-core-940``, and its timed ends
+(128,199), exceptions (7, over 98,836 ends) and 19 multicycle paths differ
+from the base's run (103,490; 4; none). Make exports the flow's variables,
+and with ``LEAVE_SCAN_FREE=1`` the constraints leave scan_en and test_mode
+free, as the flow wants and sign-off must not. ``make`` now starts the
+sign-off command without them (``60efe73``), and the core was run again
+whole, directly, with ``--record`` (``-j 8``, 66 minutes)::
+
+  OPEN  frozen       0 of 1 items passed
+  PASS  routing      6 of 6 items passed, 3975 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_throughput_mbps=1736.5 ... power_mw=112.43 period_ns=0.94 setup_slack_ns=0.020549 hold_slack_ns=0.013554 timed_endpoints=1.0349e+05 exceptions=4 excepted_endpoints=0
+  SIGNOFF OPEN ldpc_core_940 (not signed off): 28 passed; open: frozen
+
+with the same slack and power as the first, and the base's timed ends and
+exceptions. The top's runs were started directly and are not touched. A
+run of the core's bench, size, placement, power, slack, constrained and
+exceptions checks alone, made between the two, gave the same figures.
 
 The top's whole run (``signoff/ldpc_top_940.toml``, ``-j 12``, with
 ``--record``, 2 h 34 min)::
@@ -168,4 +183,27 @@ hold at FF (both modes), 524.7 mW with the four cores, drop 1.29% on VDD and
 1.32% on VSS (worst in u_core0; 1.25% and 1.28% at 980 ps), die 484,362
 um2. The levels check needs the core's own run to say PASS, and OPEN leaves
 the top open; it failed here because the core's report then said FAIL on
-its record check.
+its record check. Run again alone after the core's second run
+(``--only levels``)::
+
+  OPEN  levels       0 of 1 items passed, 126 s
+        fail ldpc_core: build/signoff/ldpc_core_940/report.json says OPEN [open: listed at the block's level]
+
+So the final revision stands at SIGNOFF OPEN at both levels, open only on
+the frozen rows, and is not signed off.
+
+Views
+-----
+
+``make views`` wrote the base's views into ``build/views/980`` (the top's
+Liberty now from constraints without the inputs' driving cell; its log
+shows the call left out). The final revision's ``views/940`` were not
+written: its rounds now wait for a parasitics-only sign-off run of each
+base level, and the top's was not run in this session. The first attempt
+at both folders was the copy that filled the disk.
+
+CI
+--
+
+A clean clone of ``b901505``, run by ``.ci/run`` with an empty
+environment, passed: 8 passed, 0 failed, 24 min 42 s.

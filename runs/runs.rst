@@ -123,4 +123,6 @@ report), and its s-off row the sign-off command's own figures at 940 ps.
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the
 layout of ``6742397`` and its ldpc_top rows from the top's passing run on
-the layout of ``06fcf06`` (both run 015).
+the layout of ``06fcf06`` (both run 015). Its ldpc_core_940 and
+ldpc_top_940 rows come from the 940 ps runs of run 016 (the core's second
+whole run, the top's whole run), both on those layouts.

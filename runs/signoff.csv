@@ -13,6 +13,20 @@ ldpc_core,setup_slack_ns,0.059349
 ldpc_core,synth_cells,71979
 ldpc_core,timed_endpoints,103490
 ldpc_core,wire_length_um,1.10207e+06
+ldpc_core_940,bench_cycles,18232
+ldpc_core_940,bench_throughput_mbps,1736.5
+ldpc_core_940,cell_area_um2,15088.6
+ldpc_core_940,core_area_um2,75694.7
+ldpc_core_940,die_area_um2,76912.4
+ldpc_core_940,excepted_endpoints,0
+ldpc_core_940,exceptions,4
+ldpc_core_940,hold_slack_ns,0.013554
+ldpc_core_940,period_ns,0.94
+ldpc_core_940,power_mw,112.425
+ldpc_core_940,setup_slack_ns,0.020549
+ldpc_core_940,synth_cells,71979
+ldpc_core_940,timed_endpoints,103490
+ldpc_core_940,wire_length_um,1.10207e+06
 ldpc_top,bench_cycles,18232
 ldpc_top,bench_throughput_mbps,1665.6
 ldpc_top,cell_area_um2,8948.02
