@@ -14,21 +14,22 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 **Status.** The base revision is signed off at both levels: ldpc_core and
 ldpc_top each have SIGNOFF PASS at 980 ps, from whole runs one level at a
-time (run 015), and a clean checkout of `147d87a` rebuilds both layouts
-byte for byte as those runs judged them (run 016). The final revision's
-ECO rounds changed no instance, since both levels meet 940 ps on sign-off's
-own extraction of the base, so its layouts are the base's. Its sign-off at
-940 ps (run 016) passes every check at both levels but one: sign-off's
-frozen check, which cannot compare a round that changed nothing with its
-start, stays open in `signoff/pending` as a 'tool:' row for each level,
-with the own change count (0 instances changed) standing in; so the
-final revision is SIGNOFF OPEN at both levels (the top's levels check follows the core's OPEN), not signed off. One `make signoff` from a clean
-checkout has not yet run to its end, and release 1.0 is not made: it needs
-that run and `signoff run --release` on each configuration, which the
-frozen rows bar at 940 ps. The RTL is frozen. What is closed and what is
-open is listed below; the figures come from the layouts of `6742397` (core)
-and `06fcf06` (top), which every later commit builds unchanged, and from
-the runs that each row names.
+time (run 015), and a clean checkout of `147d87a` rebuilds both layouts byte
+for byte as those runs judged them (run 016). The final revision's ECO
+rounds changed no instance, since both levels meet 940 ps on sign-off's own
+extraction of the base, so its layouts are the base's. Its sign-off at 940
+ps (run 016) passes every other check at both levels, but sign-off's frozen
+check cannot compare a round that changed nothing with its start: it stays
+open in `signoff/pending` as a 'tool:' row for each level, with the own
+change count (0 instances changed) standing in, and the top's levels check
+is open while the core is. The final revision is therefore SIGNOFF OPEN at
+both levels and not signed off. One `make signoff` from a clean checkout has
+not yet run to its end, and release 1.0 is not made: it needs that run and
+`signoff run --release` on each configuration, which the frozen rows bar at
+940 ps. The RTL is frozen. What is closed and what is open is listed below;
+the figures come from the layouts of `6742397` (core) and `06fcf06` (top),
+which every later commit builds unchanged, and from the runs that each row
+names.
 
 ## RTL freeze
 
@@ -99,9 +100,6 @@ Closed:
   four-state reset of both netlists, the layout checks of both levels, the
   clock levels, and flat timing at 940 ps in both modes at SS, TT and FF
   (func +11.2 ps setup at SS, +5.8 ps hold at FF) (run 016).
-- The final revision's sign-off of the core: every check passes at 940 ps
-  (+20.5 ps setup, +13.6 ps hold, 112.4 mW, 1,736.5 Mb/s) but frozen
-  (below): SIGNOFF OPEN (run 016). The final revision's sign-off of the top: every check passes at 940 ps (+32.2 ps setup, +6.4 ps hold, 524.7 mW, drop 1.29% and 1.32%) but frozen and levels, which is open while the core is (run 016).
 - The top's mutants: the four survivors of run 012 are listed with their
   reasons in `tb/README.rst` (one now caught, two equivalent, one that
   moves only timing that the specification leaves free).
@@ -116,6 +114,14 @@ Open:
   'tool:' rows): the check stops with "frozen.start is the final layout
   itself", since a round that changed nothing writes the base's layout; the
   own change count stands in (0 instances changed).
+- The final revision's sign-off, SIGNOFF OPEN at both levels (run 016):
+  the core passes every check at 940 ps (+20.5 ps setup, +13.6 ps hold,
+  112.4 mW, 1,736.5 Mb/s) but frozen; the top every check (+32.2 ps setup,
+  +6.4 ps hold, 524.7 mW, drop 1.29% and 1.32%) but frozen and levels,
+  which is open while the core is.
+- The final revision's hand-off views (`make views-940`): not written in
+  run 016, since its rounds now wait for a parasitics-only sign-off run of
+  each base level; the base's views are written (`views/980`).
 - Release 1.0: `signoff run --release` on each configuration after one
   clean `make signoff`; the 940 ps configurations cannot pass it while the
   frozen rows stand.
