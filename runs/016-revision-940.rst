@@ -100,7 +100,7 @@ The first whole run of the core at 940 ps stopped eight minutes in, after
 its rtl check, with every other process on the machine: the build folders
 had filled the disk's allotment (792 MB left of 132 GB) while the views of
 both revisions were being copied. Old build folders of earlier runs and
-helpers' trials (65 GB) were removed, and the run was started again.
+trials (65 GB) were removed, and the run was started again.
 
 A clean checkout
 ----------------
