@@ -205,5 +205,16 @@ at both folders was the copy that filled the disk.
 CI
 --
 
+With the sign-off command started without the flow's variables, a second
+trial (``60efe73`` and the documents after it) failed one step, the top's
+early sign-off on its synthesis netlist::
+
+  FAIL  constrained  18 of 19 items passed, 70 s
+        fail crossings/func: clk_ctrl to clk_core: no bound on the paths to u_core0/scan_in[0], u_core1/scan_in[0] and 2 more
+
+The routed top's whole runs pass constrained. The early runs were put back
+to the flow's variables, as in the first trial, and the failure is listed
+as open; its cause was not looked into in this run. The first trial:
+
 A clean clone of ``b901505``, run by ``.ci/run`` with an empty
 environment, passed: 8 passed, 0 failed, 24 min 42 s.

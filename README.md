@@ -122,6 +122,12 @@ Open:
 - The final revision's hand-off views (`make views-940`): not written in
   run 016, since its rounds now wait for a parasitics-only sign-off run of
   each base level; the base's views are written (`views/980`).
+- The early sign-off of the top (`make early-top`), started without the
+  flow's exported variables, fails constrained on its synthesis netlist:
+  "clk_ctrl to clk_core: no bound on the paths to u_core0/scan_in[0]" and
+  three more (run 016). The routed top's whole runs pass constrained. CI's
+  early runs still start with the flow's variables, as before; the cause is
+  not yet found.
 - Release 1.0: `signoff run --release` on each configuration after one
   clean `make signoff`; the 940 ps configurations cannot pass it while the
   frozen rows stand.
