@@ -54,14 +54,11 @@ ci-signoff-top:
 CI_GROUPS ?= lock,design,bench,mutants
 
 # Hold each level's constraints to its limits before routing
-# These early runs still start with the flow's variables. Without them the
-# top's early run on its synthesis netlist fails constrained (run 016):
-# clk_ctrl to clk_core has no bound on the paths to each core's scan_in[0].
 early-core: $(BUILD)/ldpc_core/3_place.odb
-	signoff run signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/3_place.def --out $(BUILD)/signoff/early_core
+	$(SIGNOFF_RUN) signoff/ldpc_core.toml --early $(BUILD)/ldpc_core/3_place.def --out $(BUILD)/signoff/early_core
 
 early-top: $(BUILD)/ldpc_top/1_synth.v
-	signoff run signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/1_synth.v --out $(BUILD)/signoff/early_top
+	$(SIGNOFF_RUN) signoff/ldpc_top.toml --early $(BUILD)/ldpc_top/1_synth.v --out $(BUILD)/signoff/early_top
 
 # Run every check of a landing, counting passes and failures
 ci:

@@ -109,8 +109,17 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 # Budget the scan ports
 # They shift at 10 ns and get the ingress share. Chain 0 begins with the
 # control clock's flops (the layout orders each chain by clock), so its
-# input is budgeted against clk_ctrl below.
+# input is budgeted against clk_ctrl below. Before the chains are stitched
+# (the synthesis netlist, which has no scan flop yet), every scan input runs
+# straight to the cores' scan_in, which clk_core captures, so there chain 0's
+# input is budgeted against clk_core like the others: against clk_ctrl it
+# would be a crossing into clk_core that the false path below leaves without
+# a bound.
+set stitched [llength [get_pins -quiet {*/SI}]]
 set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en}]
+if {!$stitched} {
+  lappend scan_inputs {*}[get_ports {scan_in[0]}]
+}
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
@@ -123,8 +132,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set control_outside [at_mean_arrival clk_ctrl]
 set_input_delay {*}$control_outside -max [expr {0.30 * $control_period}] [get_ports rst_ctrl_n]
 set_input_delay {*}$control_outside -min 0 [get_ports rst_ctrl_n]
-set_input_delay {*}$control_outside -max [expr {0.40 * $control_period}] [get_ports {scan_in[0]}]
-set_input_delay {*}$control_outside -min 0 [get_ports {scan_in[0]}]
+if {$stitched} {
+  set_input_delay {*}$control_outside -max [expr {0.40 * $control_period}] [get_ports {scan_in[0]}]
+  set_input_delay {*}$control_outside -min 0 [get_ports {scan_in[0]}]
+}
 set control_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
                            s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_input_delay {*}$control_outside -max [expr {0.45 * $control_period}] $control_in
