@@ -40,8 +40,12 @@ eco_spef = $(if $(filter 1,$2),$(BUILD)/signoff/$1_extract/parasitics/$3.spef,$(
 # Sign-off's parasitics check alone, in a folder of its own, so that the
 # revision does not wait for the base's whole run. Its wires equal those of
 # the base's whole run: on the core of run 015 the two SPEFs differ only in
-# their date line.
-$(BUILD)/signoff/%_extract/parasitics/SS.spef: $(BUILD)/%/6_final.gds
+# their date line. It runs again when the layout's or the configuration's
+# content changes, not their dates.
+$(BUILD)/signoff/%_extract.stamp: $(BUILD)/%/6_final.gds FORCE
+	$(call stamp,$@,$(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.gds signoff/$*.toml signoff/$*.limits.toml,)
+
+$(BUILD)/signoff/%_extract/parasitics/SS.spef: $(BUILD)/signoff/%_extract.stamp
 	$(SIGNOFF_RUN) signoff/$*.toml --only parasitics --out $(BUILD)/signoff/$*_extract -j $(SIGNOFF_THREADS)
 	$(call need,$@ $(@D)/FF.spef)
 eco_after_count = $(if $(filter 1,$2),,$(BUILD)/$1_940/round$(call eco_before,$2)/changes.txt)
