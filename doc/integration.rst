@@ -62,11 +62,14 @@ ECO rounds                      none                   one a level, no
                                                        instance changed
 =============================== ====================== ======================
 
-The base revision's figures come from its sign-off runs (run 015), the
-final revision's from its runs at 940 ps (run 016). The final revision's
-rounds found both levels within 940 ps on sign-off's extraction of the base
-and changed no instance, so its layouts, netlists and timing views are the
-base's. The drop is the static drop over the die with ideal supplies at the
+The base revision's figures come from its sign-off runs (run 015, and its
+release runs from a clean checkout in run 017), the final revision's from
+its runs at 940 ps (run 016). The final revision's rounds found both levels
+within 940 ps on sign-off's extraction of the base and changed no instance,
+so its layouts and netlists are the base's, and its timing views differ
+from the base's only in the clock pin's minimum_period, which follows the
+period's uncertainty (the core's 926.2 ps at SS against 927.4 ps; run
+017). The drop is the static drop over the die with ideal supplies at the
 top's M7 pins; the top's figure includes the cores' current.
 
 Rate dematcher
