@@ -100,6 +100,15 @@ Closed:
   four-state reset of both netlists, the layout checks of both levels, the
   clock levels, and flat timing at 940 ps in both modes at SS, TT and FF
   (func +11.2 ps setup at SS, +5.8 ps hold at FF) (run 016).
+- The hand-off views of both revisions: `make views` writes
+  `build/views/980` and `build/views/940` (the second with the ECO scripts
+  and each round's change count); the final revision's were written in run
+  017.
+- The top's early sign-off on its synthesis netlist, now started without
+  the flow's variables like every sign-off run: its constraints budget
+  scan_in[0] against clk_core until the chains are stitched, which took out
+  an unbounded crossing into the cores' scan_in[0]; the routed top
+  rebuilds byte for byte (run 017).
 - The top's mutants: the four survivors of run 012 are listed with their
   reasons in `tb/README.rst` (one now caught, two equivalent, one that
   moves only timing that the specification leaves free).
@@ -112,22 +121,15 @@ Open:
   hours. The base's passing runs were made one level at a time (run 015).
 - Sign-off's frozen check at 940 ps at both levels (`signoff/pending`,
   'tool:' rows): the check stops with "frozen.start is the final layout
-  itself", since a round that changed nothing writes the base's layout; the
-  own change count stands in (0 instances changed).
+  itself", since a round that changed nothing writes the base's layout, and
+  refuses the base's database as the start for its newer schema; tried
+  again with signoff 1.6d in run 017, with the same results. The own change
+  count stands in (0 instances changed).
 - The final revision's sign-off, SIGNOFF OPEN at both levels (run 016):
   the core passes every check at 940 ps (+20.5 ps setup, +13.6 ps hold,
   112.4 mW, 1,736.5 Mb/s) but frozen; the top every check (+32.2 ps setup,
   +6.4 ps hold, 524.7 mW, drop 1.29% and 1.32%) but frozen and levels,
   which is open while the core is.
-- The final revision's hand-off views (`make views-940`): not written in
-  run 016, since its rounds now wait for a parasitics-only sign-off run of
-  each base level; the base's views are written (`views/980`).
-- The early sign-off of the top (`make early-top`), started without the
-  flow's exported variables, fails constrained on its synthesis netlist:
-  "clk_ctrl to clk_core: no bound on the paths to u_core0/scan_in[0]" and
-  three more (run 016). The routed top's whole runs pass constrained. CI's
-  early runs still start with the flow's variables, as before; the cause is
-  not yet found.
 - Release 1.0: `signoff run --release` on each configuration after one
   clean `make signoff`; the 940 ps configurations cannot pass it while the
   frozen rows stand.
