@@ -42,8 +42,36 @@ minutes)::
 Its report says ``"release": true``. The figures are those of run 015:
 +59.3 ps setup at SS, +13.6 ps hold at FF, 109.1 mW, 1,665.6 Mb/s.
 
-The top's release run follows the core's in the same ``make signoff``;
-its result is recorded below once it has ended.
+The top's flow then rebuilt the top on the core's views. Its synthesis
+netlist, final DEF, GDS, netlist and SPEF equal run 015's, byte for byte.
+The top's release run (``signoff/ldpc_top.toml``, ``-j 10``, the machine
+otherwise running a CI trial in its first 27 minutes; 3 h 5 min)::
+
+  PASS  mutants      2 of 2 items passed, 1090 s
+        note: survivor 18 (all): rtl/core/ldpc_shift_mod.v:23: ...
+        note: survivor 20 (all): rtl/top/ldpc_earliest.v:20: ...
+        note: survivor 99 (control): rtl/top/ldpc_load_context.v:236: ...
+  PASS  power        4 of 4 items passed, 5213 s
+        note: each ldpc_core counts with the 109.1 mW of its own run
+  PASS  lvs          7 of 7 items passed, 5563 s
+  PASS  slack        36 of 36 items passed, 6893 s
+  PASS  ir           2 of 2 items passed, 8460 s
+  PASS  drc          3 of 3 items passed, 8544 s
+  PASS  routing      6 of 6 items passed, 11101 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_throughput_mbps=1665.6 bench_cycles=18232 synth_cells=41448 die_area_um2=4.8436e+05 core_area_um2=1.6041e+05 cell_area_um2=8948 wire_length_um=1.1951e+06 power_mw=509.98 period_ns=0.98 setup_slack_ns=0.050992 hold_slack_ns=0.006424 timed_endpoints=55100 exceptions=6 excepted_endpoints=40
+  SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its report says ``"release": true``. The figures are those of run 015:
++51.0 ps setup, +6.4 ps hold, 510.0 mW with the four cores, drop 1.25% on
+VDD and 1.28% on VSS (worst at u_core0), die 484,360 um2. The mutants
+check, whole this time, caught 28 of 30 (93.3%, at least 85%) and 19 of 20
+in control logic (95%, at least 70%); its three survivors are those that
+``tb/README.rst`` lists with their reasons. Both release runs are the
+runs of one ``make signoff`` on a clean checkout, so the base revision is
+signed off at both levels with the release bars.
 
 The final revision's views
 --------------------------
