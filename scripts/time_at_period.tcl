@@ -67,8 +67,20 @@ foreach channel [list stdout $out] {
 # Estimate the ECO's size by a trial repair
 # The repair is made in this session only, on wires estimated from the
 # placement, and is never written. It counts the instances that it adds or
-# resizes, against the 4% that the final revision may change.
-if {[info exists ::env(TRIAL_REPAIR)] && $::env(TRIAL_REPAIR)} {
+# resizes, against the 4% that the final revision may change. It runs only
+# where some end fails on the level's own wires: a routed level that meets
+# the period there gives a setup repair nothing to do, while wires
+# estimated from its placement can fail hundreds of ends that the extracted
+# ones meet (the routed top: 718 ends, and a repair that ran past 28
+# minutes without an end).
+if {[info exists ::env(TRIAL_REPAIR)] && $::env(TRIAL_REPAIR) && $ends == 0} {
+  foreach channel [list stdout $out] {
+    puts $channel "trial_skipped no end fails on the level's own wires"
+    puts $channel "trial_added 0"
+    puts $channel "trial_resized 0"
+    puts $channel "trial_changed_pct 0.00"
+  }
+} elseif {[info exists ::env(TRIAL_REPAIR)] && $::env(TRIAL_REPAIR)} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
