@@ -42,7 +42,8 @@ minutes)::
 Its report says ``"release": true``. The figures are those of run 015:
 +59.3 ps setup at SS, +13.6 ps hold at FF, 109.1 mW, 1,665.6 Mb/s.
 
-The top's flow then rebuilt the top on the core's views. Its synthesis
+The top's flow then rebuilt the top on the core's views in 10 min 30 s,
+beside a CI trial. Its synthesis
 netlist, final DEF, GDS, netlist and SPEF equal run 015's, byte for byte.
 The top's release run (``signoff/ldpc_top.toml``, ``-j 10``, the machine
 otherwise running a CI trial in its first 27 minutes; 3 h 5 min)::
@@ -72,6 +73,62 @@ in control logic (95%, at least 70%); its three survivors are those that
 ``tb/README.rst`` lists with their reasons. Both release runs are the
 runs of one ``make signoff`` on a clean checkout, so the base revision is
 signed off at both levels with the release bars.
+
+The own checks of the same make
+-------------------------------
+
+``make signoff`` then ran the own checks on the rebuilt layouts, with the
+sign-off reports of those release runs; each passed:
+
+- scan shift: the core's eight chains (3,086 to 3,089 flops, 24,709 in
+  all) and the top's eight chains through the four cores (13,798 to
+  13,811 flops, one lockup latch) shift clean;
+- four-state reset: the core's 3 and the top's 10 control outputs are known
+  within two rising edges;
+- layout: core 48.0% routed, die 226.80 x 339.12 um (3:2), pins in order on
+  the north edge, SLVT 6.8%; top 71.2%, three channels of at most 10.8 um,
+  pins in order, SLVT 15.0%, whole chip 8.0%;
+- flat timing at 980 ps across both levels, both modes, SS, TT and FF: func
+  +30.0 ps setup at SS and +5.8 ps hold at FF (against the top's own +51.0
+  and +6.4 ps), shift +1,898.4 ps setup and +5.8 ps hold;
+- clock levels: insertion inside the core 314.9 to 318.0 ps at SS (budget
+  330 ps); the core's port registers +5.8 to +21.5 ps from the top's at
+  SS and +4.0 to +15.6 ps at FF (limit 30 ps);
+- IR against the plan's margins, from the release runs' reports: core 0.31%
+  of 0.63 V (margin 0.9%), top 1.42% (margin 1.8%);
+- the 940 ps view of the routed core: +13.8 ps setup at 940 ps on the
+  flow's extraction, no failing end; a trial repair on placement-estimated
+  wires would resize 5 instances (0.01%).
+
+The 940 ps view of the routed top (``make routed-940``, part of the own
+checks) timed the top at +18.0 ps setup on its extraction with no failing
+end, as in run 016, and then started its trial repair on wires estimated
+from the placement, on which 718 ends failed; the repair was still running
+after 28 minutes, with its log unchanged for 20, and was stopped by hand.
+Make then wrote the base's views (``build/views/980``) and ended with
+``make: *** [Makefile:116: signoff] Error 1`` for that one target, after 4
+h 55 min. So this ``make signoff`` gave both levels' release verdicts and
+every own check but the top's 940 ps view.
+
+Cause and fix (``scripts/time_at_period.tcl``): the trial repair, which
+estimates the size of an ECO, ran on placement-estimated wires even where
+the level meets the period on its own extraction, and so had nothing that
+a real round would do. It now runs only where some end fails on the
+level's own wires, and says when it is skipped. ``make routed-940`` on the
+same clean build, with the fixed script, took 23 s and needed no rebuild::
+
+  period_ps 940
+  setup_wns_ps 13.8
+  failing_ends 0
+  trial_skipped no end fails on the level's own wires
+  period_ps 940
+  setup_wns_ps 18.0
+  failing_ends 0
+  trial_skipped no end fails on the level's own wires
+
+The core's trial, which had run before (5 instances resized, 0.01%), is
+now skipped too. Both agree with the ECO rounds, which changed no
+instance.
 
 The final revision's views
 --------------------------

@@ -67,6 +67,8 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 016 ldpc_core 8c7d2a5   eco 940    +13.8    0        +13.7    n/a       0        36,156    81,640   48.0%
 016 ldpc_core 8c7d2a5   s-off 940  +20.5    0        +13.6    n/a       0        36,156    81,640   48.0%
 016 ldpc_top  8c7d2a5   eco 940    +18.0    0        +5.8     n/a       0        342,054   57,351   71.2%
+017 ldpc_core bd9faae   release    +59.3    0        +13.6    n/a       0        36,156    81,640   48.0%
+017 ldpc_top  bd9faae   release    +51.0    0        +6.4     n/a       0        342,054   57,351   71.2%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -119,6 +121,11 @@ Run 016 is the final revision at 940 ps. Its eco rows are the first ECO
 round of each level, on the flow's own extraction of the round (the round
 changed no instance, so the layout is the base's, with no global route to
 report), and its s-off row the sign-off command's own figures at 940 ps.
+
+Run 017 is the base revision's ``make signoff`` on a clean checkout of
+``bd9faae``, whose release rows are the sign-off command's release runs
+(``--release``) on layouts equal byte for byte to those of runs 014 and
+015; their figures are the sign-off command's own.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the

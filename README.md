@@ -12,24 +12,31 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**Status.** The base revision is signed off at both levels: ldpc_core and
-ldpc_top each have SIGNOFF PASS at 980 ps, from whole runs one level at a
-time (run 015), and a clean checkout of `147d87a` rebuilds both layouts byte
-for byte as those runs judged them (run 016). The final revision's ECO
-rounds changed no instance, since both levels meet 940 ps on sign-off's own
-extraction of the base, so its layouts are the base's. Its sign-off at 940
-ps (run 016) passes every other check at both levels, but sign-off's frozen
-check cannot compare a round that changed nothing with its start: it stays
-open in `signoff/pending` as a 'tool:' row for each level, with the own
-change count (0 instances changed) standing in, and the top's levels check
-is open while the core is. The final revision is therefore SIGNOFF OPEN at
-both levels and not signed off. One `make signoff` from a clean checkout has
-not yet run to its end, and release 1.0 is not made: it needs that run and
-`signoff run --release` on each configuration, which the frozen rows bar at
-940 ps. The RTL is frozen. What is closed and what is open is listed below;
-the figures come from the layouts of `6742397` (core) and `06fcf06` (top),
-which every later commit builds unchanged, and from the runs that each row
-names.
+**Status.** The base revision is signed off at both levels with sign-off's
+release bars: one `make signoff REVISIONS=980 SIGNOFF_FLAGS=--release` on a
+clean checkout of `bd9faae` rebuilt both levels byte for byte as run 015
+had signed them off, gave SIGNOFF PASS for ldpc_core (29 checks) and for
+ldpc_top (30 checks) at 980 ps in release runs, and its own checks passed
+but one: the top's 940 ps view, whose trial repair on placement-estimated
+wires did not end and was stopped; its script was fixed and the target
+passed on the same build in 23 s (run 017). The final revision's ECO rounds changed no instance, since both
+levels meet 940 ps on sign-off's own extraction of the base, so its layouts
+are the base's. Its sign-off at 940 ps (run 016) passes every other check
+at both levels, but sign-off's frozen check cannot compare a round that
+changed nothing with its start: it stays open in `signoff/pending` as a
+'tool:' row for each level, with the own change count (0 instances changed)
+standing in. The final revision is therefore SIGNOFF OPEN at both levels
+and not signed off; its views are written (run 017), and its `make
+signoff` from a clean checkout has not run. Release 1.0 is not made: the
+base revision's release runs pass, and the final revision's have not run
+(they cannot pass while the frozen rows stand). The RTL is frozen. What is
+closed and what is open is listed below. The figures come from the layouts
+of `6742397` (core) and `06fcf06` (top), which `bd9faae` and every later
+commit build unchanged, and from the runs that each row names; the commits
+after `bd9faae` change the top's constraints only before its scan chains
+are stitched (the routed top rebuilds byte for byte, run 017), the ECO's
+extraction rule, the trial repair of the 940 ps timing script, and
+documents.
 
 ## RTL freeze
 
@@ -51,9 +58,9 @@ checkout and which the final revision's rounds leave unchanged (run 016).
 
 | target | specification | base, 980 ps | final, 940 ps |
 | --- | --- | --- | --- |
-| core clock period, routed core | the revision's period at every corner | sign-off: +59.3 ps setup (SS), +13.6 ps hold (FF), both modes; SIGNOFF PASS (run 015) | sign-off: +20.5 ps setup (SS), +13.6 ps hold (FF), both modes; every check passes but frozen (tool row): SIGNOFF OPEN (run 016) |
-| core clock period, routed top | the revision's period at every corner | sign-off: +51.0 ps setup, +6.4 ps hold; SIGNOFF PASS (run 015) | sign-off: +32.2 ps setup (SS), +6.4 ps hold (FF), both modes; every check passes but frozen (tool row) and levels, which is open while the core is (run 016) |
-| flat timing across both levels | passes in both modes at SS, TT and FF | func +30.0 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing`, run 015) | func +11.2 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing CORE_PERIOD=940`, run 016) |
+| core clock period, routed core | the revision's period at every corner | sign-off: +59.3 ps setup (SS), +13.6 ps hold (FF), both modes; SIGNOFF PASS (runs 015 and 017) | sign-off: +20.5 ps setup (SS), +13.6 ps hold (FF), both modes; every check passes but frozen (tool row): SIGNOFF OPEN (run 016) |
+| core clock period, routed top | the revision's period at every corner | sign-off: +51.0 ps setup, +6.4 ps hold; SIGNOFF PASS (runs 015 and 017) | sign-off: +32.2 ps setup (SS), +6.4 ps hold (FF), both modes; every check passes but frozen (tool row) and levels, which is open while the core is (run 016) |
+| flat timing across both levels | passes in both modes at SS, TT and FF | func +30.0 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing`, runs 015 and 017) | func +11.2 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing CORE_PERIOD=940`, run 016) |
 | ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 81,655 (core) and 0 of 57,365 (top) changed (`scripts/count_eco_changes.py`, run 016) |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,665.6 Mb/s (sign-off `goals`, run 015) | 1,736.5 Mb/s (the bench at 940 ps, sign-off of the core, run 016) |
 | power, sign-off (TT, workload) | (none set) | core 109.1 mW; top 510.0 mW with the cores (run 015) | core 112.4 mW; top 524.7 mW with the cores (run 016) |
@@ -70,8 +77,8 @@ checkout and which the final revision's rounds leave unchanged (run 016).
 | scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,089 flops; top: 8 chains of 13,811 flops at most through the four cores, one lockup latch; both shift clean (`make scan-shift-core`, `scan-shift-top`) | both shift clean on the round's netlists (run 016) |
 | reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the round's netlists (run 016) |
 | testbench coverage | 90% of lines and of branches | core 99.9% / 99.6% (run 015) | the same (run 016) |
-| mutants | survivors get better tests | core 100% (run 015); top 93.3% (28 of 30), control 95% (19 of 20), in a partial run; the survivors are listed in `tb/README.rst` | core 100%, control 100% (run 016) |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (28 checks); ldpc_top SIGNOFF PASS (29 checks), 2 h 51 min alone at `-j 14` (run 015) | ldpc_core SIGNOFF OPEN (28 checks pass, frozen open); ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016) |
+| mutants | survivors get better tests | core 100% (run 015); top 93.3% (28 of 30), control 95% (19 of 20) (release run, run 017); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (run 016) |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks) and ldpc_top SIGNOFF PASS (30 checks) in release runs of one `make signoff` on a clean checkout of `bd9faae` (62 min and 3 h 5 min at `-j 10`, run 017); first passed one level at a time (run 015) | ldpc_core SIGNOFF OPEN (28 checks pass, frozen open); ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016) |
 
 ## What is closed and what is open
 
@@ -89,9 +96,11 @@ Closed:
 - The core's outline at 48.0% routed, 3:2, and the top on it, both within
   their die goals.
 - The base revision's sign-off: SIGNOFF PASS for ldpc_core and for ldpc_top
-  at 980 ps (run 015), on layouts that a clean checkout rebuilds byte for
-  byte (run 016); flat timing across the hierarchy passes at SS, TT and FF
-  in both modes.
+  at 980 ps in release runs (`--release`) of one `make signoff` on a clean
+  checkout of `bd9faae`, with the own checks of that run passing: scan
+  shift and four-state reset of both netlists, the layout checks of both
+  levels, flat timing at SS, TT and FF in both modes, the clock levels and
+  the IR margins (run 017).
 - The final revision's ECO stage: one round a level on sign-off's
   extraction of the base, 0 instances changed at either level (allowance
   3,266 and 2,294), since both levels meet 940 ps on that extraction; the
@@ -114,11 +123,9 @@ Closed:
   moves only timing that the specification leaves free).
 
 Open:
-- One `make signoff` from a clean checkout giving both levels' verdicts
-  and the own checks in one go. Both revisions together take about 9 hours
-  on this machine, since the runs must go one at a time for memory;
-  `REVISIONS=980` and `REVISIONS=940` split it into two runs of about 5
-  hours. The base's passing runs were made one level at a time (run 015).
+- The final revision's `make signoff REVISIONS=940` from a clean checkout
+  (about 5 hours; the base's took 4 h 55 min in run 017, and the runs go
+  one at a time for memory).
 - Sign-off's frozen check at 940 ps at both levels (`signoff/pending`,
   'tool:' rows): the check stops with "frozen.start is the final layout
   itself", since a round that changed nothing writes the base's layout, and
@@ -130,9 +137,9 @@ Open:
   112.4 mW, 1,736.5 Mb/s) but frozen; the top every check (+32.2 ps setup,
   +6.4 ps hold, 524.7 mW, drop 1.29% and 1.32%) but frozen and levels,
   which is open while the core is.
-- Release 1.0: `signoff run --release` on each configuration after one
-  clean `make signoff`; the 940 ps configurations cannot pass it while the
-  frozen rows stand.
+- Release 1.0: the base revision's release runs pass (run 017); the final
+  revision's (`signoff run --release` on both 940 ps configurations) have
+  not run, and cannot pass while the frozen rows stand.
 
 ## Building and testing
 
@@ -167,10 +174,11 @@ hand-off views (`make views`, into `build/views/980` and `build/views/940`).
 `SIGNOFF_FLAGS=--record` writes a configuration's figures to
 `runs/signoff.csv`, as its first run must.
 
-On the flow machine the layouts take about 30 minutes at 4 threads; a
-core's sign-off run about 75 minutes at `-j 6` and a top's 2 h 45 min to
-2 h 55 min at `-j 10` to `-j 14`, so both revisions together take about 9
-hours. The runs go one at a time, by memory: the top's run held 17.5 GB in
+On the flow machine the layouts take about 30 minutes at 4 threads (13
+minutes for both levels in run 017); a core's sign-off run 62 to 75
+minutes at `-j 6` to `-j 10` and a top's 2 h 34 min to 3 h 5 min at `-j
+10` to `-j 14`, so the base revision's `make signoff` took 4 h 55 min (run
+017) and both revisions together take about 9 hours. The runs go one at a time, by memory: the top's run held 17.5 GB in
 its sign-off process and 26 GB in all in run 012, and a core's run 11 GB in
 its sign-off process and 12 GB more in each tile of its routing check (run
 016). Two core runs side by side, with simulations beside them,
