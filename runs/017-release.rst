@@ -1,5 +1,5 @@
-Release 1.0: the base revision from a clean checkout, and the final revision's views
-===================================================================================
+The base revision's release runs from a clean checkout, and the final revision's views
+======================================================================================
 
 This run makes the base revision's sign-off from one ``make signoff`` on a
 clean checkout, as release runs, writes the final revision's hand-off
@@ -15,13 +15,13 @@ A clean clone of ``bd9faae``, with its build folder empty, ran::
 
 so that each sign-off run of the base is a release run (``--release``: the
 release bars, every check, nothing open). A first start without
-``SIGNOFF_FLAGS`` was stopped ten minutes into the core's run, before any
+``SIGNOFF_FLAGS`` was stopped five minutes into the core's run, before any
 check had failed, and started again with the flag; the flow's stages were
 already built and were not redone.
 
 The flow rebuilt the core from synthesis to GDS in 2 min 30 s. Its
 synthesis netlist and final DEF equal those of the layouts that run 015
-signed off, byte for byte (``md5sum``); the top's are in the table below.
+signed off, byte for byte (``md5sum``); the top's follow below.
 
 The core's release run (``signoff/ldpc_core.toml``, ``-j 10``, 62
 minutes)::
@@ -46,7 +46,7 @@ The top's flow then rebuilt the top on the core's views in 10 min 30 s,
 beside a CI trial. Its synthesis
 netlist, final DEF, GDS, netlist and SPEF equal run 015's, byte for byte.
 The top's release run (``signoff/ldpc_top.toml``, ``-j 10``, the machine
-otherwise running a CI trial in its first 27 minutes; 3 h 5 min)::
+otherwise running a CI trial in its first 16 minutes; 3 h 5 min)::
 
   PASS  mutants      2 of 2 items passed, 1090 s
         note: survivor 18 (all): rtl/core/ldpc_shift_mod.v:23: ...
