@@ -36,6 +36,10 @@ eco_start = $(if $(filter 1,$2),$(BUILD)/$1/6_final,$(BUILD)/$1_940/round$(call 
 eco_before = $(word $1,0 1 2 3 4 5 6 7 8)
 eco_spef = $(if $(filter 1,$2),$(BUILD)/signoff/$1_extract/parasitics/$3.spef,$(call eco_start,$1,$2).spef)
 
+# Round 1 starts from the base's final database, which the final stage
+# writes before the GDS
+$(BUILD)/ldpc_core/6_final.odb $(BUILD)/ldpc_top/6_final.odb: $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.gds ;
+
 # Sign-off's extraction of the base, which round 1 reads
 # Sign-off's parasitics check alone, in a folder of its own, so that the
 # revision does not wait for the base's whole run. Its wires equal those of
