@@ -14,7 +14,7 @@ include scripts/checks.mk
 include flow/eco.mk
 
 .PHONY: venv roms cases model-test pictures ci ci-signoff-core ci-signoff-top early-core early-top \
-        signoff signoff-core signoff-top signoff-core-940 signoff-top-940 own-checks
+        signoff signoff-core signoff-top signoff-core-940 signoff-top-940 frozen-netlist-940 own-checks
 
 # Python environment of the generators and the model
 $(VENV)/requirements.txt: scripts/requirements.txt
@@ -103,6 +103,16 @@ signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
 	$(SIGNOFF_RUN) signoff/ldpc_top_940.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
 	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
+# Sign-off's frozen check at 940 ps with the base's final netlists as its
+# start: ports, netlist, clock tree and logic, which that start can show.
+# The revisions' own configurations keep pins, their order and the outline
+# too, from the base's final layout (see signoff/pending).
+frozen-netlist-940: eco-top $(BUILD)/designs/ldpc_core_940.json $(BUILD)/designs/ldpc_top_940.json
+	$(SIGNOFF_RUN) signoff/ldpc_core_940_netlist.toml -D round=$(CORE_ECO_ROUNDS) --only frozen \
+	  --out $(BUILD)/signoff/ldpc_core_940_netlist -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_RUN) signoff/ldpc_top_940_netlist.toml -D round=$(TOP_ECO_ROUNDS) -D core_round=$(CORE_ECO_ROUNDS) \
+	  --only frozen --out $(BUILD)/signoff/ldpc_top_940_netlist -j $(SIGNOFF_THREADS)
+
 own-checks: scan-shift-core scan-shift-top reset-x-core reset-x-top check-layout-core check-layout-top \
             flat-timing clock-levels check-ir routed-940
 
@@ -115,5 +125,6 @@ signoff:
 	$(call revision,940,$(MAKE) signoff-core-940 || status=1;) \
 	$(call revision,980,$(MAKE) signoff-top || status=1;) \
 	$(call revision,940,$(MAKE) signoff-top-940 || status=1;) \
+	$(call revision,940,$(MAKE) frozen-netlist-940 || status=1;) \
 	$(MAKE) -k $(call revision,980,own-checks views-980) $(call revision,940,own-checks-940 views-940) || status=1; \
 	exit $$status
