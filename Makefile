@@ -14,7 +14,7 @@ include scripts/checks.mk
 include flow/eco.mk
 
 .PHONY: venv roms cases model-test pictures ci ci-signoff-core ci-signoff-top early-core early-top \
-        signoff signoff-core signoff-top signoff-core-940 signoff-top-940 frozen-netlist-940 own-checks
+        signoff signoff-core signoff-top signoff-core-940 signoff-top-940 frozen-netlist-940 own-checks checksums
 
 # Python environment of the generators and the model
 $(VENV)/requirements.txt: scripts/requirements.txt
@@ -75,6 +75,15 @@ runs/%_final.png: final-picture-%
 
 runs/%_congestion.png: congestion-picture-%
 	convert $(BUILD)/$*/congestion.png -resize 480x $@
+
+# List the checksums of the built netlists and layouts of both revisions
+# (those that the build holds), so that a build on another machine can be
+# compared with a run's, byte for byte: make checksums > FILE
+CHECKSUM_FILES = $(foreach level,ldpc_core ldpc_top,$(foreach file,1_synth.v 6_final.v 6_final.def 6_final.gds, \
+                   $(level)/$(file) $(level)_940/round$(ECO_ROUNDS)/$(file)))
+
+checksums:
+	@cd $(BUILD) && for file in $(CHECKSUM_FILES); do [ ! -e $$file ] || sha256sum $$file; done
 
 pictures: runs/ldpc_core_place.png runs/ldpc_top_place.png runs/ldpc_core_final.png runs/ldpc_top_final.png \
           runs/ldpc_core_congestion.png runs/ldpc_top_congestion.png
