@@ -64,7 +64,11 @@ ECO rounds                      none                   one a level, no
 
 The base revision's figures come from its sign-off runs (run 015, and its
 release runs from a clean checkout in run 017), the final revision's from
-its runs at 940 ps (run 016). The final revision's rounds found both levels
+its runs at 940 ps (run 016; the core's release run from a clean checkout
+and the top's slack check in run 018 give the same figures). The base revision is signed off; the
+final revision is not (its release runs fail on sign-off's frozen check
+alone, which cannot compare a round that changed nothing with its start;
+see the README). The final revision's rounds found both levels
 within 940 ps on sign-off's extraction of the base and changed no instance,
 so its layouts and netlists are the base's, and its timing views differ
 from the base's only in the clock pin's minimum_period, which follows the

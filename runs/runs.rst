@@ -69,6 +69,8 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 016 ldpc_top  8c7d2a5   eco 940    +18.0    0        +5.8     n/a       0        342,054   57,351   71.2%
 017 ldpc_core bd9faae   release    +59.3    0        +13.6    n/a       0        36,156    81,640   48.0%
 017 ldpc_top  bd9faae   release    +51.0    0        +6.4     n/a       0        342,054   57,351   71.2%
+018 ldpc_core 6e8c11b   rel 940    +20.5    0        +13.6    n/a       0        36,156    81,640   48.0%
+018 ldpc_top  6e8c11b   rel 940    +32.2    0        +6.4       n/a       0        342,054   57,351   71.2%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -126,6 +128,13 @@ Run 017 is the base revision's ``make signoff`` on a clean checkout of
 ``bd9faae``, whose release rows are the sign-off command's release runs
 (``--release``) on layouts equal byte for byte to those of runs 014 and
 015; their figures are the sign-off command's own.
+
+Run 018 is the final revision's ``make signoff REVISIONS=940`` on a clean
+checkout of ``6e8c11b``, whose rel 940 rows are the sign-off command's
+release runs at 940 ps on layouts equal byte for byte to the base's. The
+core's run fails on the frozen check alone; the top's was cut off by the
+session's end, and its row gives the slack check's reports. The rows sign
+nothing off.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the

@@ -12,31 +12,35 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**Status.** The base revision is signed off at both levels with sign-off's
-release bars: one `make signoff REVISIONS=980 SIGNOFF_FLAGS=--release` on a
-clean checkout of `bd9faae` rebuilt both levels byte for byte as run 015
-had signed them off, gave SIGNOFF PASS for ldpc_core (29 checks) and for
-ldpc_top (30 checks) at 980 ps in release runs, and its own checks passed
-but one: the top's 940 ps view, whose trial repair on placement-estimated
-wires did not end and was stopped; its script was fixed and the target
-passed on the same build in 23 s (run 017). The final revision's ECO rounds changed no instance, since both
-levels meet 940 ps on sign-off's own extraction of the base, so its layouts
-are the base's. Its sign-off at 940 ps (run 016) passes every other check
-at both levels, but sign-off's frozen check cannot compare a round that
-changed nothing with its start: it stays open in `signoff/pending` as a
-'tool:' row for each level, with the own change count (0 instances changed)
-standing in. The final revision is therefore SIGNOFF OPEN at both levels
-and not signed off; its views are written (run 017), and its `make
-signoff` from a clean checkout has not run. Release 1.0 is not made: the
-base revision's release runs pass, and the final revision's have not run
-(they cannot pass while the frozen rows stand). The RTL is frozen. What is
-closed and what is open is listed below. The figures come from the layouts
-of `6742397` (core) and `06fcf06` (top), which `bd9faae` and every later
-commit build unchanged, and from the runs that each row names; the commits
-after `bd9faae` change the top's constraints only before its scan chains
-are stitched (the routed top rebuilds byte for byte, run 017), the ECO's
-extraction rule, the trial repair of the 940 ps timing script, and
+**Status.** Release 1.0 is the commit that carries this README. Its
+figures come from two `make signoff` runs on clean checkouts, one a
+revision: the base revision from `bd9faae` (run 017) and the final
+revision from `6e8c11b` (run 018). Both rebuilt the layouts that run 015
+signed off, byte for byte; the commits after `bd9faae` leave the flow's
+inputs of the routed layouts unchanged, and those after `6e8c11b` add only
+`make checksums` (the layouts' SHA-256, `runs/018-checksums.txt`) and
 documents.
+
+- The base revision (980 ps) is signed off: SIGNOFF PASS for ldpc_core
+  (29 checks) and ldpc_top (30 checks) in release runs (`--release`) of
+  `make signoff REVISIONS=980`, with every own check passing (run 017).
+- The final revision (940 ps) is **not signed off**. Its release runs from
+  `make signoff REVISIONS=940` give SIGNOFF FAIL: the core passes every
+  check but frozen (28 checks pass: +20.5 ps setup, +13.6 ps hold, 112.4
+  mW, 1,736.5 Mb/s), and the top had passed each of its checks that had ended but frozen (22 pass, among them slack at +32.2 ps setup and +6.4 ps hold, drc, lvs, equiv, gatesim and mutants) when the session's time ran out, with power, IR, routing, macros, levels, goals and record still running (run 018; the top's whole run of the same layout at 940 ps passed those, run 016). Both levels meet
+  940 ps on sign-off's extraction of the base, so the ECO rounds changed
+  no instance and the revision's layouts are the base's; sign-off's frozen
+  check cannot compare a layout with an equal start and stops, so frozen
+  stays open in `signoff/pending` as a 'tool:' row for each level. Three
+  starts were tried (the base's DEF, its database, its netlist); the
+  netlist start passes ports, netlist, clock tree and logic at both levels
+  with 0 changes, and the own change count and layout checks stand in for
+  pins, pin order and outline. The hand-off goes on from these layouts.
+- Both revisions together take about 9 hours in one `make signoff`, more
+  than a working session on this machine, so they were made one revision
+  a make.
+
+The RTL is frozen. What is closed and what is open is listed below.
 
 ## RTL freeze
 
@@ -58,11 +62,11 @@ checkout and which the final revision's rounds leave unchanged (run 016).
 
 | target | specification | base, 980 ps | final, 940 ps |
 | --- | --- | --- | --- |
-| core clock period, routed core | the revision's period at every corner | sign-off: +59.3 ps setup (SS), +13.6 ps hold (FF), both modes; SIGNOFF PASS (runs 015 and 017) | sign-off: +20.5 ps setup (SS), +13.6 ps hold (FF), both modes; every check passes but frozen (tool row): SIGNOFF OPEN (run 016) |
-| core clock period, routed top | the revision's period at every corner | sign-off: +51.0 ps setup, +6.4 ps hold; SIGNOFF PASS (runs 015 and 017) | sign-off: +32.2 ps setup (SS), +6.4 ps hold (FF), both modes; every check passes but frozen (tool row) and levels, which is open while the core is (run 016) |
+| core clock period, routed core | the revision's period at every corner | sign-off: +59.3 ps setup (SS), +13.6 ps hold (FF), both modes; SIGNOFF PASS (runs 015 and 017) | sign-off: +20.5 ps setup (SS), +13.6 ps hold (FF), both modes; every check passes but frozen (tool row) (run 016, and the release run of run 018) |
+| core clock period, routed top | the revision's period at every corner | sign-off: +51.0 ps setup, +6.4 ps hold; SIGNOFF PASS (runs 015 and 017) | sign-off: +32.2 ps setup (SS), +6.4 ps hold (FF), both modes; every check passes but frozen (tool row) and levels, which is open while the core is (run 016); the same slack in the release run of run 018 |
 | flat timing across both levels | passes in both modes at SS, TT and FF | func +30.0 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing`, runs 015 and 017) | func +11.2 ps setup (SS), +5.8 ps hold (FF); shift +5.8 ps hold (FF) (`make flat-timing CORE_PERIOD=940`, run 016) |
-| ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 81,655 (core) and 0 of 57,365 (top) changed (`scripts/count_eco_changes.py`, run 016) |
-| throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,665.6 Mb/s (sign-off `goals`, run 015) | 1,736.5 Mb/s (the bench at 940 ps, sign-off of the core, run 016) |
+| ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 81,655 (core) and 0 of 57,365 (top) changed (`scripts/count_eco_changes.py`, runs 016 and 018); sign-off's frozen check with the base's netlist as its start: ports, netlist, clock tree and logic unchanged, 0 cells added, removed or resized, at both levels (run 018) |
+| throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,665.6 Mb/s (sign-off `goals`, run 015) | 1,736.5 Mb/s (the bench at 940 ps, sign-off of the core, runs 016 and 018) |
 | power, sign-off (TT, workload) | (none set) | core 109.1 mW; top 510.0 mW with the cores (run 015) | core 112.4 mW; top 524.7 mW with the cores (run 016) |
 | static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | core 0.27%; top 1.25% on VDD, 1.28% on VSS (sign-off, run 015) | core 0.29%; top 1.29% on VDD, 1.32% on VSS, worst in u_core0 (sign-off, run 016) |
 | core size | requirements' estimate 25,000 cells; planned 72,000 from the first synthesis (the specification's Size section) | 71,697 logic cells (sign-off `size`) | the same netlist |
@@ -74,11 +78,11 @@ checkout and which the final revision's rounds leave unchanged (run 016).
 | clock insertion, core | 330 ps at SS (the specification, derived from the tree as built; the plan's first estimate was 200 ps) | 314.9 to 318.0 ps from the core's clock pin in the four copies (`make clock-levels`) | the same tree |
 | skew between levels at the core ports | 30 ps at SS and FF | SS +5.8 to +21.5 ps, FF +4.0 to +15.6 ps, all four copies | the same |
 | hold buffers, core | (none set) | 176 of 81,655 instances (17,893 of 99,582 before run 014; `scripts/count_hold_buffers.tcl`) | the same |
-| scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,089 flops; top: 8 chains of 13,811 flops at most through the four cores, one lockup latch; both shift clean (`make scan-shift-core`, `scan-shift-top`) | both shift clean on the round's netlists (run 016) |
-| reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the round's netlists (run 016) |
-| testbench coverage | 90% of lines and of branches | core 99.9% / 99.6% (run 015) | the same (run 016) |
-| mutants | survivors get better tests | core 100% (run 015); top 93.3% (28 of 30), control 95% (19 of 20) (release run, run 017); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (run 016) |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks) and ldpc_top SIGNOFF PASS (30 checks) in release runs of one `make signoff` on a clean checkout of `bd9faae` (62 min and 3 h 5 min at `-j 10`, run 017); first passed one level at a time (run 015) | ldpc_core SIGNOFF OPEN (28 checks pass, frozen open); ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016) |
+| scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,089 flops; top: 8 chains of 13,811 flops at most through the four cores, one lockup latch; both shift clean (`make scan-shift-core`, `scan-shift-top`) | both shift clean on the round's netlists (runs 016 and 018) |
+| reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the round's netlists (runs 016 and 018) |
+| testbench coverage | 90% of lines and of branches | core 99.9% / 99.6% (run 015) | the same (runs 016 and 018) |
+| mutants | survivors get better tests | core 100% (run 015); top 93.3% (28 of 30), control 95% (19 of 20) (release run, run 017); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (runs 016 and 018); top 93.3% (28 of 30), control 95% (19 of 20) (run 018) |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks) and ldpc_top SIGNOFF PASS (30 checks) in release runs of one `make signoff` on a clean checkout of `bd9faae` (62 min and 3 h 5 min at `-j 10`, run 017); first passed one level at a time (run 015) | not signed off. ldpc_core: SIGNOFF OPEN (28 checks pass, frozen open, run 016); release run from a clean checkout SIGNOFF FAIL on frozen alone, 28 checks pass (run 018). ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016); its release run from a clean checkout passed the 22 checks that had ended but frozen and was cut off by the session's end (run 018) |
 
 ## What is closed and what is open
 
@@ -109,6 +113,12 @@ Closed:
   four-state reset of both netlists, the layout checks of both levels, the
   clock levels, and flat timing at 940 ps in both modes at SS, TT and FF
   (func +11.2 ps setup at SS, +5.8 ps hold at FF) (run 016).
+- The final revision's `make signoff REVISIONS=940` on a clean checkout
+  of `6e8c11b` (run 018): both base levels rebuilt byte for byte, one ECO
+  round a level (0 instances changed), release runs at 940 ps in which
+  every check but frozen passes at the core (the top: the 22 checks that had ended pass and frozen fails; its run was cut off by the session's end),
+  sign-off's frozen check with the netlist start passing at both levels,
+  and the own checks on the rounds' layouts passing.
 - The hand-off views of both revisions: `make views` writes
   `build/views/980` and `build/views/940` (the second with the ECO scripts
   and each round's change count); the final revision's were written in run
@@ -123,23 +133,22 @@ Closed:
   moves only timing that the specification leaves free).
 
 Open:
-- The final revision's `make signoff REVISIONS=940` from a clean checkout
-  (about 5 hours; the base's took 4 h 55 min in run 017, and the runs go
-  one at a time for memory).
 - Sign-off's frozen check at 940 ps at both levels (`signoff/pending`,
-  'tool:' rows): the check stops with "frozen.start is the final layout
-  itself", since a round that changed nothing writes the base's layout, and
-  refuses the base's database as the start for its newer schema; tried
-  again with signoff 1.6d in run 017, with the same results. The own change
-  count stands in (0 instances changed).
-- The final revision's sign-off, SIGNOFF OPEN at both levels (run 016):
-  the core passes every check at 940 ps (+20.5 ps setup, +13.6 ps hold,
-  112.4 mW, 1,736.5 Mb/s) but frozen; the top every check (+32.2 ps setup,
-  +6.4 ps hold, 524.7 mW, drop 1.29% and 1.32%) but frozen and levels,
-  which is open while the core is.
-- Release 1.0: the base revision's release runs pass (run 017); the final
-  revision's (`signoff run --release` on both 940 ps configurations) have
-  not run, and cannot pass while the frozen rows stand.
+  'tool:' rows), so that the final revision is not signed off. Both levels
+  meet 940 ps on sign-off's extraction of the base, the rounds change no
+  instance, and the check stops on a start equal to the round's layout
+  ("frozen.start is the final layout itself"). Three starts were tried:
+  the base's final DEF (runs 016, 017 and the release runs of run 018, with
+  signoff 1.6d), the base's database (refused for its newer schema, runs
+  016 and 017), and the base's final netlist (run 018: ports, netlist,
+  clock tree and logic pass with 0 changes at both levels; a netlist cannot
+  show pins, pin order or outline, for which the own layout checks and the
+  change count stand in).
+- The final revision's release runs (run 018) therefore fail: the core on
+  frozen alone; the top's on frozen, and it could not pass levels, which needs the core's run to pass. The top's release run was cut off by the session's end before power, IR, routing, macros, levels, goals and record had ended, so a whole release run of the top at 940 ps is still to be made.
+- One `make signoff` of both revisions on a clean checkout (about 9 hours,
+  more than a working session here); each revision's was made on its own
+  (runs 017 and 018).
 
 ## Building and testing
 
@@ -178,7 +187,9 @@ On the flow machine the layouts take about 30 minutes at 4 threads (13
 minutes for both levels in run 017); a core's sign-off run 62 to 75
 minutes at `-j 6` to `-j 10` and a top's 2 h 34 min to 3 h 5 min at `-j
 10` to `-j 14`, so the base revision's `make signoff` took 4 h 55 min (run
-017) and both revisions together take about 9 hours. The runs go one at a time, by memory: the top's run held 17.5 GB in
+017) and both revisions together take about 9 hours. In run 018 the final
+revision's core release run took 1 h 49 min at `-j 12` with the top's
+extraction beside it, and the top's had not ended after 3 h. The runs go one at a time, by memory: the top's run held 17.5 GB in
 its sign-off process and 26 GB in all in run 012, and a core's run 11 GB in
 its sign-off process and 12 GB more in each tile of its routing check (run
 016). Two core runs side by side, with simulations beside them,
