@@ -172,7 +172,9 @@ core's run had ended::
   ERROR frozen       0 of 1 items passed, 303 s
         error run: frozen.start is the final layout itself [open: tool: ...]
   PASS  size         2 of 2 items passed, 137 s
+  PASS  structure    7 of 7 items passed, 141 s
   PASS  bench        16 of 16 items passed, 193 s
+  PASS  design       14 of 14 items passed, 197 s
   PASS  coverage     3 of 3 items passed, 306 s
   PASS  equiv        6 of 6 items passed, 411 s
   PASS  gatesim      24 of 24 items passed, 541 s
@@ -187,16 +189,23 @@ core's run had ended::
   PASS  drc          3 of 3 items passed, 8104 s
   PASS  lvs          7 of 7 items passed, 8380 s
   PASS  placement    4 of 4 items passed, 8604 s
-  (power, ir, routing, macros, levels, goals and record still running)
+  PASS  exceptions   3 of 3 items passed, 9813 s
+  PASS  constrained  19 of 19 items passed, 9814 s
+  PASS  clocks       16 of 16 items passed, 9814 s
+  PASS  sdc          21 of 21 items passed, 9815 s
+  PASS  power        4 of 4 items passed, 10830 s
+        note: each ldpc_core counts with the 112.4 mW of its own run
+  PASS  macros       15 of 15 items passed, 10832 s
+  (ir, routing, levels, goals and record still running)
 
-The run had not ended at 19:10, 3 h 6 min in, with the routing check
-still in its tiles, and it was ended by the session's stop. Every check
-that had ended passed but frozen. A release run fails if any check fails,
+The run had not ended at 19:16, 3 h 12 min in, with the routing check
+still in its tiles, and it was ended by the session's stop; the power
+check's total was not read before then. Every check that had ended passed
+but frozen. A release run fails if any check fails,
 so its verdict could not have been PASS: frozen fails, and levels needs
 the core's run to pass. A whole release run of the top at 940 ps is still
-to be made; the top's whole run of run 016 on the same layout passed
-power (524.7 mW with the four cores), IR (1.29% on VDD, 1.32% on VSS) and
-routing.
+to be made; the top's whole run of run 016 on the same layout passed IR
+(1.29% on VDD, 1.32% on VSS) and routing.
 
 The slack check's reports give the top at 940 ps as in run 016: func
 +32.2 ps setup at SS, +137.4 ps at TT and +189.4 ps at FF; hold +18.5 ps

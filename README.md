@@ -27,7 +27,7 @@ documents.
 - The final revision (940 ps) is **not signed off**. Its release runs from
   `make signoff REVISIONS=940` give SIGNOFF FAIL: the core passes every
   check but frozen (28 checks pass: +20.5 ps setup, +13.6 ps hold, 112.4
-  mW, 1,736.5 Mb/s), and the top had passed each of its checks that had ended but frozen (22 pass, among them slack at +32.2 ps setup and +6.4 ps hold, drc, lvs, equiv, gatesim and mutants) when the session's time ran out, with power, IR, routing, macros, levels, goals and record still running (run 018; the top's whole run of the same layout at 940 ps passed those, run 016). Both levels meet
+  mW, 1,736.5 Mb/s), and the top had passed each of its checks that had ended but frozen (24 pass, among them slack at +32.2 ps setup and +6.4 ps hold, power, drc, lvs, equiv, gatesim and mutants) when the session's time ran out, with IR, routing, levels, goals and record still running (run 018; the top's whole run of the same layout at 940 ps passed IR and routing, run 016). Both levels meet
   940 ps on sign-off's extraction of the base, so the ECO rounds changed
   no instance and the revision's layouts are the base's; sign-off's frozen
   check cannot compare a layout with an equal start and stops, so frozen
@@ -82,7 +82,7 @@ checkout and which the final revision's rounds leave unchanged (run 016).
 | reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the round's netlists (runs 016 and 018) |
 | testbench coverage | 90% of lines and of branches | core 99.9% / 99.6% (run 015) | the same (runs 016 and 018) |
 | mutants | survivors get better tests | core 100% (run 015); top 93.3% (28 of 30), control 95% (19 of 20) (release run, run 017); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (runs 016 and 018); top 93.3% (28 of 30), control 95% (19 of 20) (run 018) |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks) and ldpc_top SIGNOFF PASS (30 checks) in release runs of one `make signoff` on a clean checkout of `bd9faae` (62 min and 3 h 5 min at `-j 10`, run 017); first passed one level at a time (run 015) | not signed off. ldpc_core: SIGNOFF OPEN (28 checks pass, frozen open, run 016); release run from a clean checkout SIGNOFF FAIL on frozen alone, 28 checks pass (run 018). ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016); its release run from a clean checkout passed the 22 checks that had ended but frozen and was cut off by the session's end (run 018) |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks) and ldpc_top SIGNOFF PASS (30 checks) in release runs of one `make signoff` on a clean checkout of `bd9faae` (62 min and 3 h 5 min at `-j 10`, run 017); first passed one level at a time (run 015) | not signed off. ldpc_core: SIGNOFF OPEN (28 checks pass, frozen open, run 016); release run from a clean checkout SIGNOFF FAIL on frozen alone, 28 checks pass (run 018). ldpc_top: 28 checks pass, frozen open, levels open with the core (run 016); its release run from a clean checkout passed the 24 checks that had ended but frozen and was cut off by the session's end (run 018) |
 
 ## What is closed and what is open
 
@@ -116,7 +116,7 @@ Closed:
 - The final revision's `make signoff REVISIONS=940` on a clean checkout
   of `6e8c11b` (run 018): both base levels rebuilt byte for byte, one ECO
   round a level (0 instances changed), release runs at 940 ps in which
-  every check but frozen passes at the core (the top: the 22 checks that had ended pass and frozen fails; its run was cut off by the session's end),
+  every check but frozen passes at the core (the top: the 24 checks that had ended pass and frozen fails; its run was cut off by the session's end),
   sign-off's frozen check with the netlist start passing at both levels,
   and the own checks on the rounds' layouts passing.
 - The hand-off views of both revisions: `make views` writes
@@ -145,7 +145,7 @@ Open:
   show pins, pin order or outline, for which the own layout checks and the
   change count stand in).
 - The final revision's release runs (run 018) therefore fail: the core on
-  frozen alone; the top's on frozen, and it could not pass levels, which needs the core's run to pass. The top's release run was cut off by the session's end before power, IR, routing, macros, levels, goals and record had ended, so a whole release run of the top at 940 ps is still to be made.
+  frozen alone; the top's on frozen, and it could not pass levels, which needs the core's run to pass. The top's release run was cut off by the session's end before IR, routing, levels, goals and record had ended, so a whole release run of the top at 940 ps is still to be made.
 - One `make signoff` of both revisions on a clean checkout (about 9 hours,
   more than a working session here); each revision's was made on its own
   (runs 017 and 018).
