@@ -302,8 +302,18 @@ module ldpc_tb;
   int longest_inside_stall = 0;
   int units_sent = 0;
 
-  // Expectations: one queue of unit numbers for each codeblock id
+  // Paced sending: a first word waits while the limit of open codeblocks is
+  // reached or its id still has a record to leave
+  localparam int SEND_PACED = 2;
+  int paced_limit = 0;
+  int paced_open_most = 0;
+  longint paced_held_open = 0;
+  longint paced_held_id = 0;
+
+  // Expectations: one queue of unit numbers for each codeblock id, and the
+  // records of each id still to leave
   int expect_queue [64][$];
+  int id_open [64] = '{default: 0};
   logic [23:0] unit_deadline [UNITS_MAX];
   int outstanding = 0;
   int records_done = 0;
@@ -321,9 +331,14 @@ module ldpc_tb;
       beat = beat_mem[entry[44:32]];
       id = int'(beat[133:128]);
       expect_queue[id].push_back(unit);
+      id_open[id]++;
       outstanding++;
     end
   endtask
+
+  function automatic int unit_id(input int unit);
+    return int'(word_mem[int'(unit_mem[unit][15:0])][118:113]);
+  endfunction
 
   task automatic present_word(input int index);
     logic [151:0] word;
@@ -344,6 +359,7 @@ module ldpc_tb;
   always @(posedge clk_core) begin : ingress_driver
     bit transfer;
     bit present;
+    bit held;
     logic [63:0] entry;
     transfer = ing_valid && ing_ready && rst_core_registered;
 
@@ -420,8 +436,21 @@ module ldpc_tb;
         first_word_edge = 1;
       end
     end else if (rst_core_n && (!ing_valid || transfer)) begin
+      // Hold a paced first word for the open limit or its id
+      held = 1'b0;
+      if (current_unit < 0 && send_queue.size() > 0 && (send_queue[0] >> 16) == SEND_PACED) begin
+        if (outstanding >= paced_limit) begin
+          held = 1'b1;
+          paced_held_open++;
+        end else if (id_open[unit_id(send_queue[0] & 'hFFFF)] != 0) begin
+          held = 1'b1;
+          paced_held_id++;
+        end else if (outstanding + 1 > paced_open_most)
+          paced_open_most = outstanding + 1;
+      end
+
       // Offer the next word
-      if (current_unit < 0 && send_queue.size() > 0) begin
+      if (current_unit < 0 && send_queue.size() > 0 && !held) begin
         current_unit = send_queue[0] & 'hFFFF;
         current_mode = send_queue[0] >> 16;
         void'(send_queue.pop_front());
@@ -499,6 +528,10 @@ module ldpc_tb;
   longint last_eop_cycle = -1;
   longint measured_bits = 0;
   int measured_records = 0;
+  int window_first = 0;
+  int window_last = 0;
+  int window_count = 0;
+  int window_open [2] = '{0, 0};
   bit quiet_records = 1'b0;
   longint unit_done [UNITS_MAX];
   logic [1:0] unit_core [UNITS_MAX];
@@ -559,8 +592,10 @@ module ldpc_tb;
 
     if (!rst_core_registered) begin
       // Drop every open codeblock and any record in flight
-      for (int queue_id = 0; queue_id < 64; queue_id++)
+      for (int queue_id = 0; queue_id < 64; queue_id++) begin
         expect_queue[queue_id].delete();
+        id_open[queue_id] = 0;
+      end
       outstanding = 0;
       record_unit = -1;
       if (armed) begin
@@ -635,17 +670,22 @@ module ldpc_tb;
           if (egr_eop === 1'b1 || record_beat == record_beats) begin
             if (!quiet_records)
               $display("bench: record id %0d, %0d beats, status %h, checked at cycle %0d", record_id, record_beat, egr_status, cycle);
-            if (first_eop_cycle < 0)
+            // Count the records after the one that opens the window
+            window_count++;
+            if (window_count == window_first) begin
               first_eop_cycle = cycle;
-            else begin
+              window_open[0] = outstanding - 1;
+            end else if (window_count > window_first && window_count <= window_last) begin
               measured_bits += 10 * longint'(entry[62:56]);
               measured_records++;
+              last_eop_cycle = cycle;
+              window_open[1] = outstanding - 1;
             end
-            last_eop_cycle = cycle;
             tally_record(egr_status);
             unit_done[record_unit] = cycle;
             unit_core[record_unit] = record_core;
             record_unit = -1;
+            id_open[record_id]--;
             outstanding--;
             records_done++;
           end
@@ -1622,18 +1662,35 @@ module ldpc_tb;
     end
   endtask
 
-  task automatic print_figures();
+  // Throughput over the window, failing when a codeblock takes a core more
+  // cycles than the limit. The rule is in cycles so that it holds at any period.
+  task automatic print_figures(input int cores, input int limit);
     longint cycles;
+    int count;
     real mbps;
+    real core_cycles_per_codeblock;
+    count = window_last - window_first;
     cycles = last_eop_cycle - first_eop_cycle;
-    if (measured_records < 1 || cycles <= 0) begin
-      fail("no steady-state interval to measure");
+    if (count < 1 || cores < 1 || measured_records != count || cycles <= 0) begin
+      fail($sformatf("no steady-state window: %0d of the %0d records after record %0d were seen", measured_records, count,
+        window_first));
       return;
     end
     mbps = real'(measured_bits) / (real'(cycles) * period_ns) * 1000.0;
-    $display("bench: %0d codeblocks, %0d information bits in %0d core cycles at %f ns", measured_records, measured_bits, cycles, period_ns);
+    core_cycles_per_codeblock = real'(cores) * real'(cycles) / real'(count);
+    $display("bench: records %0d to %0d (%0d and %0d codeblocks still open): %0d codeblocks, %0d information bits in %0d core cycles at %f ns",
+      window_first, window_last, window_open[0], window_open[1], measured_records, measured_bits, cycles, period_ns);
+    $display("bench: %0.1f cycles a codeblock a core over %0d cores, at most %0d allowed", core_cycles_per_codeblock,
+      cores, limit);
+    $display("bench: paced ingress: at most %0d codeblocks open, first words held %0d cycles at the limit of %0d and %0d for a busy id",
+      paced_open_most, paced_held_open, paced_limit, paced_held_id);
+    $display("bench: %0d records checked so far, %0d errors", records_done, errors);
     $display("FIGURE throughput_mbps %0.1f", mbps);
     $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE core_cycles_per_codeblock %0.1f", core_cycles_per_codeblock);
+    if (longint'(cores) * cycles > longint'(limit) * longint'(count))
+      fail($sformatf("throughput goal missed: %0.1f cycles a codeblock a core from record %0d to record %0d, more than %0d",
+        core_cycles_per_codeblock, window_first, window_last, limit));
   endtask
 
   task automatic run_commands();
@@ -1659,9 +1716,12 @@ module ldpc_tb;
           watchdog_limit = int'(b);
           watchdog_start = cycle;
         end
-        OP_SEND:
+        OP_SEND: begin
+          if (int'(a) == SEND_PACED)
+            paced_limit = int'(d);
           for (int unit = int'(b); unit < int'(b) + int'(c); unit++)
             send_queue.push_back(unit | (int'(a) << 16));
+        end
         OP_WAIT_SENT: wait_sent(int'(b));
         OP_WAIT_RECORDS: wait_records(int'(b));
         OP_CYCLES: wait_core(int'(b));
@@ -1698,12 +1758,15 @@ module ldpc_tb;
             fail($sformatf("irq is %b, expected %b", irq, b[0]));
         end
         OP_MARK: begin
+          window_first = int'(b);
+          window_last = int'(c);
+          window_count = 0;
           first_eop_cycle = -1;
           last_eop_cycle = -1;
           measured_bits = 0;
           measured_records = 0;
         end
-        OP_FIGURES: print_figures();
+        OP_FIGURES: print_figures(int'(b), int'(c));
         OP_W1C_RACE: w1c_race(int'(b), int'(c), d);
         OP_CHECK_TIME: begin
           axi_read(12'h014, 0, value);

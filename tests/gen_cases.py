@@ -46,6 +46,9 @@ TALLY = 0x1E
 DEADLINE_WAIT = 0x1F
 PACE = 0x20
 
+# Send mode that holds each first word for a free id and an open count
+SEND_PACED = 2
+
 # Registers
 ID = 0x000
 CONTROL = 0x004
@@ -83,6 +86,18 @@ SLOT_HOLD_OTHER_LOADED = 8
 
 # Pair of slots in step at R = 42: 2 x 401 cycles (Decoding schedule, Cycles per iteration)
 PAIR_ITERATION = 802
+
+# Sustained workload: codeblocks sent, records that open and close the
+# window (in order of leaving), codeblocks open at most, and the deadline
+# offset in ticks, far beyond the run
+WORKLOAD_CODEBLOCKS = 96
+WORKLOAD_WINDOW = (24, 88)
+WORKLOAD_OPEN = 44
+WORKLOAD_DEADLINE = 1 << 20
+
+# Cycles a codeblock a core that 1,575 Mb/s over four cores allows at 980 ps
+CORES = 4
+WORKLOAD_CYCLES = 2488
 
 # Collector busy with small codeblocks: ten read-out beats and one cycle to
 # hand the grant to the next core, so a record every 11 cycles
@@ -205,10 +220,13 @@ class Case:
         self.notes.append(text)
         self.command(NOTE, b=len(self.notes) - 1)
 
-    def send(self, units, gaps=False):
+    def send(self, units, gaps=False, paced=0):
+        """Queue units back to back, with random gaps, or paced: each first
+        word waits until fewer than paced codeblocks are open and its id is free."""
         units = list(units)
+        mode = SEND_PACED if paced else int(gaps)
         for start, count in _runs(units):
-            self.command(SEND, a=int(gaps), b=start, c=count)
+            self.command(SEND, a=mode, b=start, c=count, d=paced)
 
     def wait_sent(self, limit=WAIT_LIMIT):
         self.command(WAIT_SENT, b=limit)
@@ -465,16 +483,24 @@ def workload():
     start(case, "workload: Z 96, R 42, 6 its")
     case.write(CONTROL, control(early=0))
     case.read(CONTROL, control(early=0), CONTROL_MASK)
-    units = [case.codeblock(96, 42, seed=1000 + n, snr=-2.0, limit=6, early_term=False, quiet=True)[0]
-             for n in range(32)]
-    acks = case.counts["ack"]
-    print(f"  workload: 32 codeblocks, {acks} ack")
-    case.command(MARK)
-    case.send(units)
+
+    # Take the ids in turn. The bench sends an id again only once its record
+    # has left, and a NACKed id then comes back as a retransmission.
+    units = []
+    for n in range(WORKLOAD_CODEBLOCKS):
+        cb_id = n % 64
+        units.append(case.codeblock(96, 42, seed=1000 + n, snr=-2.0, limit=6, deadline=WORKLOAD_DEADLINE,
+                                    early_term=False, cb_id=cb_id, retx=cb_id in case.waiting, quiet=True)[0])
+    print(f"  workload: {WORKLOAD_CODEBLOCKS} codeblocks, {case.counts['ack']} ack, "
+          f"{case.counts['retx']} retransmissions")
+
+    # Measure between two records of the steady state
+    case.command(MARK, b=WORKLOAD_WINDOW[0], c=WORKLOAD_WINDOW[1])
+    case.send(units, paced=WORKLOAD_OPEN)
     case.wait_records(WAIT_LIMIT)
-    case.command(FIGURES)
     case.check_counters()
     case.check_idle()
+    case.command(FIGURES, b=CORES, c=WORKLOAD_CYCLES)
     return case
 
 
