@@ -141,16 +141,38 @@ module ldpc_sequencer (
   reg  [1:0] fresh;
   reg  [1:0] at_first_layer;
 
-  // a new codeblock waits until the other slot is idle or at an iteration boundary, to run in step
-  wire [1:0] in_step;
+  // start a new codeblock in step with the other slot
+  // A slot with iterations left is joined at an iteration boundary or just
+  // after the first pass of one. A slot without (free, reading out, or past
+  // its last pass) is not waited for, but the new codeblock holds its second
+  // pass for up to PARTNER_WAIT cycles, and until a joining codeblock has
+  // made its first pass, so that both run the same rows and end together.
+  localparam [6:0] PARTNER_WAIT = 7'd127;
 
-  assign in_step[0] = !fresh[0] || !decoding[1] || layer_next[1] == 6'd0 || at_first_layer[1] && last_slot;
-  assign in_step[1] = !fresh[1] || !decoding[0] || layer_next[0] == 6'd0 || at_first_layer[0] && !last_slot;
-  assign decode_go[0] = decoding[0] && !info_stale[0] && in_step[0] && iteration[0] < caps[3:0];
-  assign decode_go[1] = decoding[1] && !info_stale[1] && in_step[1] && iteration[1] < caps[7:4];
+  reg  [6:0] patience [0:1];
+  wire [1:0] work;
+  wire [1:0] aligned;
+  wire [1:0] first_only;
+  wire [1:0] in_step;
+  wire [1:0] held;
+
+  assign work[0] = decoding[0] && iteration[0] < caps[3:0];
+  assign work[1] = decoding[1] && iteration[1] < caps[7:4];
+  assign aligned[0] = layer_next[0] == 6'd0 || at_first_layer[0];
+  assign aligned[1] = layer_next[1] == 6'd0 || at_first_layer[1];
+  assign first_only[0] = at_first_layer[0] && iteration[0] == 4'd0;
+  assign first_only[1] = at_first_layer[1] && iteration[1] == 4'd0;
+  assign in_step[0] = !fresh[0] || !work[1] || aligned[1];
+  assign in_step[1] = !fresh[1] || !work[0] || aligned[0];
+  assign held[0] = first_only[0] && (fresh[1] || !work[1] && patience[0] != PARTNER_WAIT);
+  assign held[1] = first_only[1] && (fresh[0] || !work[0] && patience[1] != PARTNER_WAIT);
+  assign decode_go[0] = decoding[0] && !info_stale[0] && in_step[0] && !held[0] && iteration[0] < caps[3:0];
+  assign decode_go[1] = decoding[1] && !info_stale[1] && in_step[1] && !held[1] && iteration[1] < caps[7:4];
 
   wire [1:0] runnable = decode_go | readout_go;
-  wire       prefer = ~last_slot;
+  // a new codeblock's first pass goes ahead of the other slot's next pass
+  wire [1:0] fresh_go = decode_go & fresh;
+  wire       prefer = fresh_go[0] ? 1'b0 : fresh_go[1] ? 1'b1 : ~last_slot;
   wire       pick = runnable[prefer] ? prefer : ~prefer;
   wire       pick_any = |runnable;
   wire       pick_decode = decode_go[pick];
@@ -205,7 +227,7 @@ module ldpc_sequencer (
         layer_next[slot] <= 6'd0;
         iteration[slot]  <= 4'd0;
         info_stale[slot] <= 1'b1;
-        fresh[slot]      <= 1'b1;
+        fresh[slot]      <= rst_n;
         at_first_layer[slot] <= 1'b0;
       end else if (select && pick_decode && pick == slot[0]) begin
         layer_next[slot] <= (slot == 0) ? following0 : following1;
@@ -215,6 +237,16 @@ module ldpc_sequencer (
         if (info_last[slot])
           iteration[slot] <= iteration[slot] + 4'd1;
       end
+    end
+  end
+
+  // cycles that a new codeblock has held its second pass
+  always @(posedge clk) begin
+    for (slot = 0; slot < 2; slot = slot + 1) begin
+      if (!rst_n || started[slot])
+        patience[slot] <= 7'd0;
+      else if (first_only[slot] && !work[1 - slot] && patience[slot] != PARTNER_WAIT)
+        patience[slot] <= patience[slot] + 7'd1;
     end
   end
 

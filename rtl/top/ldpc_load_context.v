@@ -100,11 +100,14 @@ module ldpc_load_context #(
   reg          candidate_zero;
   reg          candidate_header;
 
-  // Output register and its read in flight
-  reg          in_flight;
+  // Output register, a spare behind it, and the reads in flight
+  reg  [1:0]   in_flight;
   reg          held_valid;
   reg          held_header;
   reg  [287:0] held_llr_inverse;
+  reg          spare_valid;
+  reg          spare_header;
+  reg  [287:0] spare_llr_inverse;
 
   // Look up the next column a step ahead, so that the ROM stays out of the
   // word arithmetic
@@ -128,7 +131,7 @@ module ldpc_load_context #(
   wire         take_beat = beat_next && candidate_free;
   wire         walk_step = walking && !header_pending && (!column_active || take_beat);
   wire         walk_end = walk_step && order_index == 6'd49 && (half || !column_active);
-  wire         finished = active && released && !held_valid;
+  wire         finished = active && released && !held_valid && !spare_valid;
 
   assign idle = !active;
 
@@ -171,7 +174,7 @@ module ldpc_load_context #(
       if (take_header)
         header_pending <= 1'b0;
       if (active && !released && !release_pending && !walking && !header_pending
-          && !candidate_valid && !in_flight)
+          && !candidate_valid && in_flight == 2'd0)
         release_pending <= 1'b1;
       if (release_done) begin
         release_pending <= 1'b0;
@@ -207,7 +210,7 @@ module ldpc_load_context #(
   // Prepare the next item
   // Refill only a register that is already empty, so that the core's late
   // ready stops at request_taken. The refill takes a cycle more, which the
-  // read in flight always covers.
+  // reads in flight cover.
   always @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -237,11 +240,19 @@ module ldpc_load_context #(
     end
   end
 
-  // Issue a read only into a free output register, one at a time. A full
-  // register frees when the core takes its beat in this cycle, which the
-  // dispatcher adds late to request_held.
-  assign request_free = candidate_valid && !in_flight && !held_valid;
-  assign request_held = candidate_valid && !in_flight && held_valid;
+  // Issue a read only while the output register and the spare can take
+  // every return, so two reads can be in flight. A full pair frees when the
+  // core takes its beat in this cycle, which the dispatcher adds late to
+  // request_held. Returns arrive in order, into the output register when it
+  // is free and otherwise into the spare.
+  wire [1:0]   occupied = in_flight + {1'b0, held_valid} + {1'b0, spare_valid};
+  wire         held_free = !held_valid || head_taken;
+  wire         spare_moves = held_free && spare_valid;
+  wire         return_to_held = return_valid && held_free && !spare_valid;
+  wire         return_to_spare = return_valid && !return_to_held;
+
+  assign request_free = candidate_valid && occupied < 2'd2;
+  assign request_held = candidate_valid && occupied == 2'd2 && held_valid;
   assign request_word = candidate_word;
   assign request_phase = candidate_phase;
   assign request_zero = candidate_zero;
@@ -249,38 +260,56 @@ module ldpc_load_context #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 1'b0;
+      in_flight <= 2'd0;
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (request_taken)
-        in_flight <= 1'b1;
-      else if (return_valid)
-        in_flight <= 1'b0;
-      if (return_valid)
+      in_flight <= in_flight + {1'b0, request_taken} - {1'b0, return_valid};
+      if (spare_moves || return_to_held)
         held_valid <= 1'b1;
       else if (head_taken)
         held_valid <= 1'b0;
+      if (return_to_spare)
+        spare_valid <= 1'b1;
+      else if (spare_moves)
+        spare_valid <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
-    if (return_valid)
+    if (spare_moves)
+      held_header <= spare_header;
+    else if (return_to_held)
       held_header <= return_header;
+    if (return_to_spare)
+      spare_header <= return_header;
   end
 
-  // Load the beat through a clock gate, since the register is wide. Keep it
-  // inverted, because the kit's flops have only a QN output.
+  // Load the beats through clock gates, since the registers are wide. Keep
+  // them inverted, because the kit's flops have only a QN output.
   wire         held_clk;
+  wire         spare_clk;
 
   ldpc_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (return_valid && !return_header),
+    .enable    (spare_moves && !spare_header || return_to_held && !return_header),
     .test_mode (test_mode),
     .gated_clk (held_clk)
   );
 
   always @(posedge held_clk) begin
-    held_llr_inverse <= return_data_inverse;
+    held_llr_inverse <= spare_moves ? spare_llr_inverse : return_data_inverse;
+  end
+
+  ldpc_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (return_to_spare && !return_header),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always @(posedge spare_clk) begin
+    spare_llr_inverse <= return_data_inverse;
   end
 
   assign head_valid = held_valid;
@@ -305,9 +334,9 @@ module ldpc_load_context #(
   // Check the register hand-over and the job hand-over
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(return_valid && held_valid && !head_taken))
+      assert (!(return_valid && held_valid && !head_taken && spare_valid))
       else $error("load context register overrun");
-      assert (!(return_valid && !in_flight))
+      assert (!(return_valid && in_flight == 2'd0))
       else $error("load context return without a read");
       assert (!(head_taken && !held_valid))
       else $error("load context register underrun");
