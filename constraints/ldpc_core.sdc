@@ -74,10 +74,10 @@ set_load 5 $inputs
 # input arrives at about 260 ps (27%), and it is budgeted at 30%. Core
 # outputs feed the collector in the middle of the band, up to about 500 um
 # from core 0 or core 3 (about 300 ps), and pass its four-way select (about
-# 100 ps) before a register, so they get 50%. The core's clock insertion
-# delay is budgeted at 200 ps at SS: the top's tree reaches the four clock
-# pins, 930 um apart, in about 250 ps and its own registers in about 450 ps,
-# so the core's tree must make up the difference.
+# 100 ps) before a register, so they get 50%. The budgets count from the
+# mean clock arrival at the core's port registers, so the core's insertion
+# delay (budgeted at 330 ps at SS) does not enter them: the top's tree clocks
+# each core's pin that much ahead of the top's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set input_budget [expr {0.30 * $core_period}]

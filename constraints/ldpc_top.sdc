@@ -28,6 +28,16 @@ create_clock -name clk_ctrl -period $control_period [get_ports clk_ctrl]
 set_clock_uncertainty -setup [expr {0.03 * $control_period}] [get_clocks clk_ctrl]
 set_clock_uncertainty -hold 8 [get_clocks clk_ctrl]
 
+# Allow for skew between the two roots
+# The chip may clock clk_ctrl's pin up to 20 ps before or after clk_core's.
+# An inter-clock uncertainty replaces the capturing clock's own, so the
+# crossings carry the sum.
+set root_skew 20
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctrl] -setup [expr {0.03 * $control_period + $root_skew}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctrl] -hold [expr {8 + $root_skew}]
+set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk_core] -setup [expr {0.03 * $core_period + $root_skew}]
+set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk_core] -hold [expr {8 + $root_skew}]
+
 # Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -99,10 +109,11 @@ set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $egress_out
 set_output_delay {*}$core_outside -min 0 $egress_out
 
 # Budget the reset port
-# ing_ready and egr_valid fall with rst_core_n in the same cycle, so the
-# reset passes a gate to both outputs. It comes from the reset synchronizer
-# beside the decoder and is given 30%, which leaves that gate and the wire
-# between the neighbouring pins 20% with the output budgets.
+# rst_core_n only reaches the registered copies that reset the cores and
+# the top's units, so it gets no path to an output. It comes from the reset
+# synchronizer beside the decoder and is given 30%, which leaves the rest of
+# the cycle for the wire to copies that stand beside the units they reset,
+# across the whole die.
 set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 
