@@ -51,7 +51,7 @@ ci-signoff-core:
 ci-signoff-top:
 	$(SIGNOFF_RUN) signoff/ldpc_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_top
 
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 # Hold each level's constraints to its limits before routing
 early-core: $(BUILD)/ldpc_core/3_place.odb

@@ -26,8 +26,8 @@ step() {
 
 step "model and schedule self-checks" make -s model-test
 step "ECO change count and its rounds over the limit" make -s eco-count-cases
-step "core sign-off: lock, design, bench, mutants" make -s ci-signoff-core
-step "top sign-off: lock, design, bench, mutants" make -s ci-signoff-top
+step "core sign-off: lock, design, bench, coverage, mutants" make -s ci-signoff-core
+step "top sign-off: lock, design, bench, coverage, mutants" make -s ci-signoff-top
 step "core flow through placement, floorplan check and its wrong floorplans" make -s ci-flow
 step "core netlist equal to its RTL" make -s ci-equiv
 step "core early sign-off" make -s early-core
