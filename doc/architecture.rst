@@ -220,18 +220,43 @@ Three interlocks hold reads, always for two cycles at a time:
    waits until they have arrived. Columns 0 and 1 read zeros.
 
 Each slot has its own load buffer and its own ready on the load port, so a
-slot's beats never wait behind the other slot's. The two slots' passes
-alternate, though, so a slot that waits for a load beat also holds the other
-slot's next pass. The beats come from the deferral memory, which nothing in
-the core holds, so such a wait always ends.
+slot's beats never wait behind the other slot's. The top offers the two
+slots' beats in turn, one a cycle when both have one, and a beat moves only
+with its slot's ready high. Each load context issues a read of the deferral
+memory only when its output register, or the spare register behind it, is
+free for the return, which comes 4 cycles after the read, so the shared read
+pipeline never waits for a core. The two slots' passes alternate, so a slot
+that waits for a load beat also holds the other slot's next pass. The beats
+come from the deferral memory, which nothing in the core holds, so such a
+wait always ends.
 
-A slot that takes a new codeblock starts its first pass only when the other
-slot is free, has just ended an iteration, or has just made the first pass
-of an iteration, so that the two slots run the same row one after the
-other. Without the third case, two codeblocks loaded together would lose a
-whole iteration. With equal iteration counts they stay in step,
-and a pass then follows one of the same degree, or one after a row of a
-higher degree in schedule order, which the generator keeps rare.
+The two slots run the same row one after the other. The core keeps them so
+with the rule below, which it applies in every cycle in which a new
+codeblock could make its first or its second pass, not once when its header
+is taken. A slot has iterations left while it decodes and has not made the
+last pass of the iteration that reaches its cap. A slot whose iteration has
+ended but whose stop decision is not yet known still has iterations left.
+
+* Beside a slot with iterations left, a new codeblock makes its first pass
+  when that slot's next pass is the first of an iteration, or between that
+  slot's first and second passes of an iteration. It does not wait for that
+  slot to make a pass.
+* Beside a slot with no iteration left (free, reading out, or past the last
+  pass of its cap), a new codeblock makes its first pass at once. It then
+  holds its second pass until the other slot's next codeblock has made its
+  first pass, or for at most 127 cycles while the other slot has no
+  iteration left, so that two codeblocks that end together also start
+  together.
+* A new codeblock's first pass is picked ahead of the other slot's next
+  pass, a read-out pass included.
+
+With equal R and equal iteration counts the slots then stay in step and end
+together, and a pass follows one of the same degree, or one after a row of a
+higher degree in schedule order, which the generator keeps rare. Two slots that ran
+one iteration apart would each run an iteration alone at every change of
+codeblocks. The start rule only decides when a pass is made: every codeblock
+runs its rows in schedule order from row 0 in every iteration, so its
+decoded bits, iteration count and flags do not depend on the other slot.
 
 Each pass reads its two old C2V words (one a group) at its start. Its two
 new words wait in a write buffer and are written in cycles in which no C2V
@@ -270,7 +295,8 @@ deferral memory  8 fakeram7_256x256 holding 18 slots of 113 words
 arbiter          64-entry open-codeblock table, earliest-deadline-first
                  dispatch, iteration cap, deadline expiry
 dispatcher       a load context for each of the eight core slots, served by
-                 one read pipeline at one beat a cycle, in load order
+                 one read pipeline at one beat a cycle, in load order, with
+                 up to two reads of each context in flight
 collector        natural-order decoded bits, 2 fakeram7_64x256, CRC24B
 egress           128-bit records with status
 register file    AXI4-Lite slave, configuration, counters, interrupt
@@ -322,10 +348,24 @@ a core interleave, so a pair of codeblocks takes at least 788 cycles an
 iteration. Six iterations and a 20-beat read-out for each codeblock give
 2,384 cycles a codeblock a core. The specification's goal of 1,575 Mb/s over
 four cores at 980 ps allows 2,488 cycles, which leaves 104 cycles a codeblock
-(17 an iteration) for holds and turnaround. The generator's figures for the
-schedule as built, with the holds of the interlocks, are in the schedule page
-(``doc/schedule.rst``). The workload run of the testbench measures the
-figure.
+(17 an iteration) for holds and turnaround. A small codeblock with no
+deferred partner of the same Z and R runs with the other half of its slot
+empty, and takes two cycles a circulant, as a large codeblock does. The
+generator's figures for the
+schedule as built, with the holds of the interlocks, are in the decoding
+schedule page (Cycles per iteration): 401 cycles a slot-iteration at R = 42.
+
+A pair of slots that end together then starts its next codeblocks about 76
+cycles after its last pass (the last write-backs, two 20-beat read-outs,
+the records leaving the core and the next headers). Its first iteration
+takes about 52 cycles more than the others, because the first two rows of
+the schedule read 22 loaded beats a slot, and a load context, with two reads
+in flight, gives a beat every 2.5 cycles. A codeblock then takes about
+(6 x 802 + 76 + 52) / 2 = 2,470 cycles a core. The workload run of the
+testbench measures the figure over a steady state: 96 codeblocks of Z = 96
+and R = 42 with an iteration limit of 6, early termination off, deadlines
+far ahead and egr_ready high, sent at the full ingress rate, timed from
+record 24 to record 88. It fails above 2,488 cycles.
 
 Size
 ----
@@ -448,7 +488,8 @@ clk_ctrl    1.960 ns, 1.880 ns      AXI4-Lite slave and register file
 
 clk_ctrl is clk_core divided by two upstream, and its rising edges are aligned
 with every second rising edge of clk_core. Paths between the two are timed as
-synchronous paths. A core-clock event that the control clock must see is held
+synchronous paths, with up to 20 ps between the two clock pins, early or
+late, on top of each clock's own uncertainty. A core-clock event that the control clock must see is held
 for two core cycles. Resets are synchronous and active low, one for each
 domain. rst_core_n is registered once at the top's input, and the cores, the
 front end and the back end are all reset by the registered copy, so no path

@@ -54,6 +54,8 @@ Ingress
 
 A codeblock is a sequence of words from one with ing_sop high to one with
 ing_eop high. Its descriptor is read from ing_desc with the first word.
+ing_sop is read only on the first word of a codeblock and is ignored on its
+other words.
 
 =========== =====================================================================
 bits        field
@@ -86,8 +88,8 @@ ing_sop while no codeblock is open is discarded too.
 ing_ready is low while rst_core_n is asserted. It is also low on every first
 word, duplicates included, while all 18 deferral slots are in use, and then
 rises when a slot is freed.
-Within a codeblock the decoder may lower ing_ready, for at most 32 cycles in
-a row.
+Within a codeblock, and on a first word while a deferral slot is free, the
+decoder may lower ing_ready for at most 32 cycles in a row.
 
 Time base and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,6 +170,12 @@ deadline passes              arriving,      no change; checked again when
                              decoding       deferred, or at decode done
 ============================ ============== ==================================
 
+A passed deadline takes effect when the expiry scan reaches its id. The scan
+visits one id a cycle, which makes 64 cycles a round while the table port is
+free, and longer while a full record queue holds back an expiry record. Until
+then the id keeps its state, and an arrival for a waiting id is taken as a
+retransmission (status bit 15 and CNT_RETX).
+
 A retransmission that is dropped for a framing error leaves its id free. A
 retransmission is decoded afresh from its own LLRs. A retransmission that
 meets its first attempt still decoding is a duplicate, and is dropped. With
@@ -197,7 +205,11 @@ pipeline and its priorities are given in the arbiter page
 The iteration cap of a dispatched codeblock is its iteration limit, lowered
 to ``max(1, remaining >> CONTROL.ITER_SHIFT)`` when that is smaller. A pair
 of Z = 96 codeblocks takes about 800 cycles an iteration, less than one tick,
-so the reset value of ITER_SHIFT (0) allows one iteration a tick.
+so the reset value of ITER_SHIFT (0) allows one iteration a tick. The cap
+counts decoding only. Before its first pass a codeblock may wait for the
+other slot of its core, for up to one iteration of that slot (566 cycles at
+R = 42 when it runs alone), and it may hold its second pass for up to 127
+cycles (Sardonyx-LDPC specification, Pipeline).
 
 Registers
 ---------
@@ -229,12 +241,15 @@ address name         access reset        fields
 0x02C   CNT_EXPIRED  RO     0            deadlines passed while deferred or
                                          waiting
 0x030   CNT_DROPPED  RO     0            dropped codeblocks
-0x034   CNT_RETX     RO     0            retransmissions accepted
+0x034   CNT_RETX     RO     0            retransmissions that arrived whole and
+                                         were deferred
 ======= ============ ====== ============ =========================================
 
 irq is high while any bit of IRQ_STATUS & IRQ_ENABLE is 1. When a write of 1
 to an IRQ_STATUS bit meets a new event for that bit, the bit stays 1. A
-change of CONTROL applies to codeblocks dispatched after it. Write address and
+change of CONTROL applies to codeblocks dispatched after it. A write takes
+effect only when s_axi_wstrb[0] is high. Every writable field lies in bits
+7:0, and s_axi_wstrb[3:1] are ignored. Write address and
 write data may arrive in either order, and reads and writes are served
 independently, at most one of each at a time. A read and a write of one
 address in one cycle return the old value.
@@ -247,9 +262,10 @@ path is reset by that register, so the reset acts one cycle after the edge
 at which rst_core_n is first sampled low, and ends one cycle after the edge
 at which it is sampled high again. The reset clears the table, the deferral
 slots, the cores, the collector, the egress, the time base and the counters.
-Every open codeblock is dropped without a record, and a record being sent is
-cut short without egr_eop. ing_ready and egr_valid are low while the reset
-acts, that is from the second edge with rst_core_n low to the first edge
+Every open codeblock is dropped without a record, and these drops set no
+interrupt cause. A record being sent is cut short without egr_eop.
+ing_ready and egr_valid are low while the reset acts, that is from the
+second edge with rst_core_n low to the first edge
 after it is sampled high; a word taken at the first edge with rst_core_n low
 belongs to a codeblock that the reset then drops. egr_sop and egr_eop are
 low from the same edge until the first beat after the reset. The register file and irq

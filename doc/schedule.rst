@@ -75,8 +75,19 @@ layer entry       13:6           index of the row's first schedule entry
 layer entry       17:14          row degree d
 ================= ============== =================================================
 
-A core takes its load beats in the order of the load-order ROM, and skips the
+The generator writes the load-order ROM from the same schedule, each column
+at its first read. A core takes its load beats in this order and skips the
 columns above 9 + R.
+
+============ ================================================================
+addresses    columns
+============ ================================================================
+0 to 11      6, 3, 10, 9, 11, 2, 4, 7, 13, 8, 5, 12
+12 to 29     17, 16, 24, 21, 27, 20, 26, 36, 40, 23, 46, 51, 44, 48, 28, 30,
+             14, 41
+30 to 49     35, 37, 32, 39, 47, 18, 25, 22, 29, 50, 45, 49, 34, 33, 43, 31,
+             38, 42, 19, 15
+============ ================================================================
 
 Pass timing
 -----------
