@@ -46,6 +46,8 @@ module ldpc_tb;
   localparam int OP_TALLY = 'h1E;
   localparam int OP_DEADLINE_WAIT = 'h1F;
   localparam int OP_PACE = 'h20;
+  localparam int OP_TOP_AIM = 'h21;
+  localparam int OP_SEND_AIMED = 'h22;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -192,7 +194,7 @@ module ldpc_tb;
   logic [255:0] note_mem [NOTES_MAX];
   localparam int SIDE_LOADS_MAX = 4096;
   localparam int SIDE_READS_MAX = 1024;
-  localparam int SIDE_TRIALS_MAX = 64;
+  localparam int SIDE_TRIALS_MAX = 256;
   logic [327:0] side_load_mem [SIDE_LOADS_MAX];
   logic [79:0] side_read_mem [SIDE_READS_MAX];
   logic [127:0] side_trial_mem [SIDE_TRIALS_MAX];
@@ -317,6 +319,7 @@ module ldpc_tb;
   logic [23:0] unit_deadline [UNITS_MAX];
   int outstanding = 0;
   int records_done = 0;
+  longint unit_start [UNITS_MAX];
 
   function automatic bit ingress_idle();
     return current_unit < 0 && send_queue.size() == 0 && !ing_valid;
@@ -376,8 +379,10 @@ module ldpc_tb;
     // Account for the accepted word
     if (transfer) begin
       entry = unit_mem[current_unit];
-      if (word_index == int'(entry[15:0]))
+      if (word_index == int'(entry[15:0])) begin
         push_expectation(current_unit);
+        unit_start[current_unit] = cycle;
+      end
       word_index++;
       if (word_index == word_end) begin
         current_unit = -1;
@@ -1291,13 +1296,14 @@ module ldpc_tb;
 
   // Lone core trials
   // A trial resets the lone core and drives each slot from its table entry:
-  // the header from its start cycle, the beats with a gap after each, and a
-  // hold after a given number of beats. Both slots offered at once take
-  // turns, as the top's dispatcher does. Every read-out beat is checked
-  // against the model, and each slot's header and read-out cycles are kept
-  // for the aim and pace commands.
+  // the header from its start cycle or at an offset from the aim, the beats
+  // with a gap after each, and a hold after a given number of beats. Both
+  // slots offered at once take turns, as the top's dispatcher does. Every
+  // read-out beat is checked against the model, and each slot's header and
+  // read-out cycles are kept for the aim and pace commands.
   localparam int TRIALS_MAX = SIDE_TRIALS_MAX / 2;
   localparam int HOLD_SETTLE = 64;
+  localparam int AIM_SLACK = 2;
   int trial_go = 0;
   int trial_done = 0;
   int trial_index = 0;
@@ -1314,6 +1320,7 @@ module ldpc_tb;
   int trial_read_next [2];
   int trial_hold_other [2];
   bit trial_ready_failed [2];
+  int trial_refused [TRIALS_MAX][2];
   longint trial_header [TRIALS_MAX][2];
   longint trial_loaded [TRIALS_MAX][2];
   longint trial_first_out [TRIALS_MAX][2];
@@ -1360,11 +1367,12 @@ module ldpc_tb;
         entry = side_trial_mem[2 * trial_index + index];
         trial_entry[index] = entry;
         trial_next[index] = 0;
-        trial_due[index] = longint'(entry[63:32]) + (entry[89] ? trial_aim : 0);
+        trial_due[index] = entry[89] ? trial_aim + longint'(signed'(entry[63:32])) : longint'(entry[63:32]);
         trial_hold_start[index] = -1;
         trial_read_next[index] = 0;
         trial_hold_other[index] = 0;
         trial_ready_failed[index] = 1'b0;
+        trial_refused[trial_index][index] = 0;
         trial_header[trial_index][index] = -1;
         trial_loaded[trial_index][index] = -1;
         trial_first_out[trial_index][index] = -1;
@@ -1375,13 +1383,19 @@ module ldpc_tb;
     end else if (trial_active) begin
       trial_cycle++;
 
-      // Transfer at this edge
+      // Transfer at this edge, or an offer refused by a full load buffer
+      if (trial_in_valid && side_in_ready[trial_offer] !== 1'b1)
+        trial_refused[trial_index][trial_offer]++;
       if (trial_in_valid && side_in_ready[trial_offer] === 1'b1) begin
         slot = trial_offer;
         other = 1 - slot;
         entry = trial_entry[slot];
-        if (trial_next[slot] == 0)
+        if (trial_next[slot] == 0) begin
           trial_header[trial_index][slot] = trial_cycle;
+          if (entry[89] && trial_cycle > trial_due[slot] + longint'(AIM_SLACK))
+            fail($sformatf("lone core trial %0d: slot %0d's aimed header was taken at cycle %0d, more than %0d after its aim %0d",
+              trial_index, slot, trial_cycle, AIM_SLACK, trial_due[slot]));
+        end
         trial_next[slot]++;
         trial_due[slot] = trial_cycle + 1 + longint'(entry[87:80]);
         if (trial_next[slot] == trial_loads(entry))
@@ -1454,6 +1468,10 @@ module ldpc_tb;
         complete = 1'b1;
       end
       if (complete) begin
+        for (int index = 0; index < 2; index++)
+          if (trial_entry[index][92] && trial_refused[trial_index][index] == 0)
+            fail($sformatf("lone core trial %0d: slot %0d's load buffer never refused a beat, so it never filled",
+              trial_index, index));
         trial_active = 1'b0;
         trial_done = trial_go;
         trial_in_valid <= 1'b0;
@@ -1509,27 +1527,34 @@ module ldpc_tb;
       entry = side_trial_mem[2 * index + slot];
       if (trial_reads(entry) > 0) begin
         last_read = side_read_mem[int'(entry[79:64]) + trial_reads(entry) - 1];
-        $display("bench: lone core trial %0d slot %0d id %0d, %0d iterations: header at %0d, loaded at %0d, read-out %0d to %0d",
+        $display("bench: lone core trial %0d slot %0d id %0d, %0d iterations: header at %0d, loaded at %0d (%0d offers refused), read-out %0d to %0d",
           index, slot, last_read[53:48], last_read[57:54], trial_header[index][slot], trial_loaded[index][slot],
-          trial_first_out[index][slot], trial_last_out[index][slot]);
+          trial_refused[index][slot], trial_first_out[index][slot], trial_last_out[index][slot]);
       end
     end
     @(negedge clk_core);
     trial_on = 1'b0;
   endtask
 
-  // Aim a header at a fraction of slot 0's iteration, measured between two trials
-  task automatic side_aim(input int first, input int second, input int fraction);
+  // Aim headers at a fraction of one slot's iteration, measured between two
+  // trials, or at that slot's first read-out beat when both are the same trial
+  task automatic side_aim(input int slot, input int first, input int second, input int fraction);
     longint start;
     longint iteration;
-    if (first >= TRIALS_MAX || second >= TRIALS_MAX || trial_first_out[first][0] < 0 || trial_first_out[second][0] < 0) begin
-      fail($sformatf("lone core trials %0d and %0d have no read-out to aim from", first, second));
+    if (first >= TRIALS_MAX || second >= TRIALS_MAX || trial_first_out[first][slot] < 0
+        || trial_first_out[second][slot] < 0) begin
+      fail($sformatf("lone core trials %0d and %0d have no read-out of slot %0d to aim from", first, second, slot));
       return;
     end
-    start = trial_first_out[first][0];
-    iteration = trial_first_out[second][0] - start;
+    start = trial_first_out[first][slot];
+    iteration = trial_first_out[second][slot] - start;
     trial_aim = start + (iteration * longint'(fraction)) / 256;
-    $display("bench: lone core slot 0 alone takes %0d cycles an iteration; headers aimed at cycle %0d", iteration, trial_aim);
+    if (first == second)
+      $display("bench: lone core headers aimed from cycle %0d, the first read-out of slot %0d in trial %0d", trial_aim,
+        slot, first);
+    else
+      $display("bench: lone core slot %0d alone takes %0d cycles an iteration; headers aimed at cycle %0d", slot,
+        iteration, trial_aim);
   endtask
 
   // Check one slot's cycles per iteration of the pair between two trials
@@ -1553,6 +1578,45 @@ module ldpc_tb;
     if (pace > real'(expected) * (1.0 + tolerance) || pace < real'(expected) * (1.0 - tolerance))
       fail($sformatf("lone core slot %0d runs %0.1f cycles per iteration of the pair, outside %0d +- %0.1f%%", slot, pace,
         expected, 100.0 * tolerance));
+  endtask
+
+  // Headers aimed at the top: a codeblock is queued at a cycle taken from
+  // another one's first word, plus the time that a reference codeblock took
+  // from its first word to the end of its record, plus an offset
+  longint top_aim = -1;
+
+  task automatic aim_top(input int unit, input bit report_only);
+    if (unit_done[unit] == 0 || unit_start[unit] < 0) begin
+      fail($sformatf("unit %0d has no record to aim from", unit));
+      return;
+    end
+    if (!report_only)
+      top_aim = unit_done[unit] - unit_start[unit];
+    $display("bench: unit %0d took %0d cycles from its first word to the end of its record", unit,
+      unit_done[unit] - unit_start[unit]);
+  endtask
+
+  task automatic send_aimed(input int offset, input int unit, input int anchor, input int limit);
+    longint target;
+    int waited;
+    waited = 0;
+    while (unit_start[anchor] < 0 && waited <= limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (top_aim < 0 || unit_start[anchor] < 0) begin
+      fail($sformatf("unit %0d cannot be aimed: no aim, or unit %0d not sent within %0d cycles", unit, anchor, limit));
+      return;
+    end
+    target = unit_start[anchor] + top_aim + longint'(offset);
+    if (cycle >= target) begin
+      fail($sformatf("unit %0d aimed at cycle %0d, which has passed (cycle %0d)", unit, target, cycle));
+      return;
+    end
+    while (cycle < target)
+      @(posedge clk_core);
+    send_queue.push_back(unit);
+    $display("bench: unit %0d queued at cycle %0d, %0d cycles from the aim after unit %0d", unit, cycle, offset, anchor);
   endtask
 
   // Counters against the records seen at egress
@@ -1791,10 +1855,12 @@ module ldpc_tb;
             fail($sformatf("unit %0d was decoded by core %0d, expected core %0d", b, unit_core[b], c[1:0]));
         end
         OP_SIDE: side_trial(int'(b), int'(c));
-        OP_SIDE_AIM: side_aim(int'(b), int'(c), int'(d));
+        OP_SIDE_AIM: side_aim(int'(a[0]), int'(b), int'(c), int'(d));
         OP_SIDE_PACE: side_pace(a, int'(b), int'(c), int'(d));
         OP_TALLY: tally(int'(a), int'(b), int'(c));
         OP_PACE: pace(int'(b), int'(c));
+        OP_TOP_AIM: aim_top(int'(b), a[0]);
+        OP_SEND_AIMED: send_aimed(int'(signed'(a)), int'(b), int'(c), int'(d));
         OP_DEADLINE_WAIT: deadline_wait(int'(signed'(a)), int'(b), int'(c), d[0], d[1], int'(d[31:8]));
         OP_ORDER: begin
           if (unit_done[b] == 0 || unit_done[c] == 0 || unit_done[b] > unit_done[c])
@@ -2028,8 +2094,10 @@ module ldpc_tb;
     trial_mode = side_run(test_name);
     for (int index = 0; index < CMDS_MAX; index++)
       cmd_mem[index] = '0;
-    for (int index = 0; index < UNITS_MAX; index++)
+    for (int index = 0; index < UNITS_MAX; index++) begin
       unit_done[index] = 0;
+      unit_start[index] = -1;
+    end
     for (int index = 0; index < TRIALS_MAX; index++)
       for (int slot = 0; slot < 2; slot++) begin
         trial_header[index][slot] = -1;

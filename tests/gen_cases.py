@@ -45,6 +45,8 @@ SIDE_PACE = 0x1D
 TALLY = 0x1E
 DEADLINE_WAIT = 0x1F
 PACE = 0x20
+TOP_AIM = 0x21
+SEND_AIMED = 0x22
 
 # Send mode that holds each first word for a free id and an open count
 SEND_PACED = 2
@@ -83,6 +85,7 @@ SLOT_PRESENT = 1
 SLOT_AIMED = 2
 SLOT_HOLD_READY = 4
 SLOT_HOLD_OTHER_LOADED = 8
+SLOT_FILLS = 16
 
 # Pair of slots in step at R = 42: 2 x 401 cycles (Decoding schedule, Cycles per iteration)
 PAIR_ITERATION = 802
@@ -98,6 +101,21 @@ WORKLOAD_DEADLINE = 1 << 20
 # Cycles a codeblock a core that 1,575 Mb/s over four cores allows at 980 ps
 CORES = 4
 WORKLOAD_CYCLES = 2488
+
+# One slot alone, cycles an iteration (Decoding schedule, Cycles per
+# iteration), and the longest hold of a lone codeblock's second pass
+ALONE_ITERATION = {4: 130, 8: 198, 42: 566}
+SECOND_PASS_HOLD = 127
+
+# What a lone codeblock may take beyond those: load, write-backs and
+# read-out at the lone core, counted from the trial's start, and also
+# dispatch and the record at the top, counted from its last ingress word
+LONE_MARGIN_CORE = 400
+LONE_MARGIN_TOP = 600
+
+# Two short codeblocks (R = 16 or less): cycles for a lone core trial, and
+# cycles without a record at the top
+PAIR_LIMIT = 4000
 
 # Collector busy with small codeblocks: ten read-out beats and one cycle to
 # hand the grant to the next core, so a record every 11 cycles
@@ -126,6 +144,7 @@ class Case:
         self.side_loads = []
         self.side_reads = []
         self.side_trials = []
+        self.side_tables = {}
         self.command(WATCHDOG, b=watchdog)
 
     # Units and ids
@@ -204,6 +223,8 @@ class Case:
         rst_core_n is asserted may or may not leave, so it is not counted."""
         if op == SEND:
             self.pending += sum(1 for unit in range(b, b + c) if self.units[unit]["beats"])
+        elif op == SEND_AIMED and self.units[b]["beats"]:
+            self.pending += 1
         elif op == W1C_RACE and self.units[c]["beats"]:
             self.pending += 1
         elif op == RST_CORE_OFF and b > 0 and self.units[b - 1]["beats"]:
@@ -277,24 +298,33 @@ class Case:
     # Lone core trials
 
     def side_codeblock(self, slot, z, rows, *, seed, snr, cap, cb_id, early_term=False, header_at=0, aimed=False,
-                       gap=0, hold_after=NEVER, hold_for=0, hold_ready=False, other_loaded=False):
+                       gap=0, hold_after=NEVER, hold_for=0, hold_ready=False, other_loaded=False, fills=False):
         """A large-class codeblock for one slot of the lone core, with its
-        header, its beats in load order and its read-out from the model."""
-        _, llrs = model.make_codeblock(z, rows, snr, seed)
-        result = model.decode(z, rows, llrs, cap, early_term)
-        first_load = len(self.side_loads)
-        self.side_loads.append((model.core_header_desc(slot, z, rows, cap, cb_id, early_term=early_term), 0))
-        for beat in model.core_load_beats(z, rows, llrs):
-            self.side_loads.append((model.core_beat_desc(slot), beat))
-        first_read = len(self.side_reads)
-        statuses = model.core_readout_status(z, cb_id, result.iterations, result.early, slot=slot)
-        for bits, status in zip(model.core_readout_beats(z, result.bits), statuses):
-            self.side_reads.append((model.core_lanes(z), status, bits))
-        flags = SLOT_PRESENT | SLOT_AIMED * aimed | SLOT_HOLD_READY * hold_ready | SLOT_HOLD_OTHER_LOADED * other_loaded
-        print(f"  {self.name} lone core slot {slot}: id {cb_id}, Z {z}, R {rows}, cap {cap}, "
-              f"{result.iterations} iterations, early {int(result.early)}, ack {int(model.crc_ok(result.bits))}")
-        return dict(first_load=first_load, loads=len(self.side_loads) - first_load, first_read=first_read,
-                    reads=len(self.side_reads) - first_read, gap=gap, flags=flags, header_at=header_at,
+        header, its beats in load order and its read-out from the model. A
+        codeblock that was already written for the same slot reuses its
+        table entries. An aimed header_at is an offset from the aim and may
+        be negative."""
+        key = (slot, z, rows, seed, snr, cap, cb_id, early_term)
+        if key not in self.side_tables:
+            _, llrs = model.make_codeblock(z, rows, snr, seed)
+            result = model.decode(z, rows, llrs, cap, early_term)
+            first_load = len(self.side_loads)
+            self.side_loads.append((model.core_header_desc(slot, z, rows, cap, cb_id, early_term=early_term), 0))
+            for beat in model.core_load_beats(z, rows, llrs):
+                self.side_loads.append((model.core_beat_desc(slot), beat))
+            first_read = len(self.side_reads)
+            statuses = model.core_readout_status(z, cb_id, result.iterations, result.early, slot=slot)
+            for bits, status in zip(model.core_readout_beats(z, result.bits), statuses):
+                self.side_reads.append((model.core_lanes(z), status, bits))
+            self.side_tables[key] = dict(first_load=first_load, loads=len(self.side_loads) - first_load,
+                                         first_read=first_read, reads=len(self.side_reads) - first_read)
+            print(f"  {self.name} lone core slot {slot}: id {cb_id}, Z {z}, R {rows}, cap {cap}, "
+                  f"{result.iterations} iterations, early {int(result.early)}, ack {int(model.crc_ok(result.bits))}")
+        table = self.side_tables[key]
+        flags = SLOT_PRESENT | SLOT_AIMED * aimed | SLOT_HOLD_READY * hold_ready \
+            | SLOT_HOLD_OTHER_LOADED * other_loaded | SLOT_FILLS * fills
+        return dict(first_load=table["first_load"], loads=table["loads"], first_read=table["first_read"],
+                    reads=table["reads"], gap=gap, flags=flags, header_at=header_at & 0xFFFFFFFF,
                     hold_after=hold_after, hold_for=hold_for)
 
     def side_trial(self, first, second, limit):
@@ -305,6 +335,15 @@ class Case:
                                                   header_at=0, hold_after=NEVER, hold_for=0))
         self.command(SIDE, b=index, c=limit)
         return index
+
+    def aim_top(self, unit, report_only=False):
+        """Aim later sends at the time that a unit took from its first word to
+        the end of its record, or only print that time."""
+        self.command(TOP_AIM, a=int(report_only), b=unit)
+
+    def send_aimed(self, offset, unit, anchor, limit=WAIT_LIMIT):
+        """Queue a unit at the aim after the first word of an anchor unit."""
+        self.command(SEND_AIMED, a=offset, b=unit, c=anchor, d=limit)
 
     def tally(self, mode, adjacent=0, adjacent_nacks=0):
         self.command(TALLY, a=mode, b=adjacent, c=adjacent_nacks)
@@ -386,7 +425,7 @@ class Case:
               f"{len(self.commands)} commands, at least {self.records} records")
 
     def write_side_files(self, folder):
-        if len(self.side_loads) > 4096 or len(self.side_reads) > 1024 or len(self.side_trials) > 64:
+        if len(self.side_loads) > 4096 or len(self.side_reads) > 1024 or len(self.side_trials) > 256:
             raise ValueError(f"{self.name} overflows the bench's lone core tables")
         with open(folder / f"{self.name}_loads.hex", "w") as out:
             out.write(HEADER + "\n")
@@ -683,6 +722,10 @@ def rows():
     return case
 
 
+def lone_allowance(rows, iterations, margin):
+    return iterations * ALONE_ITERATION[rows] + SECOND_PASS_HOLD + margin
+
+
 def stops_after(count):
     return lambda result, ack: result.early and result.iterations == count
 
@@ -734,6 +777,35 @@ def early():
         units.append(searched(z, r, snr, want, 4500 + 50 * n))
     case.send(units)
     case.wait_records()
+
+    # A lone codeblock must leave within its iterations alone, the hold of
+    # its second pass and the top's margin
+    case.note("lone codeblocks, no partner")
+    lone_seeds = {rows: find_seed(96, rows, 4.0, stops_after(2), start=21000 + 100 * rows) for rows in (8, 42)}
+    lone = {}
+    for rows, seed in lone_seeds.items():
+        lone[rows] = case.codeblock(96, rows, seed=seed, snr=4.0, limit=8)[0]
+        case.send([lone[rows]])
+        case.wait_records(lone_allowance(rows, 2, LONE_MARGIN_TOP))
+        case.aim_top(lone[rows], report_only=True)
+        case.core(lone[rows], 0)
+
+    # B reaches core 0 around the last pass of A, which stops after two
+    # iterations. B is queued at A's first word plus the time that the lone
+    # R = 8 codeblock took to its record end, plus an offset.
+    case.note("stop beside a new codeblock")
+    case.aim_top(lone[8])
+    newcomer = find_seed(52, 4, 4.0, stops_after(2), start=21900)
+    for offset in range(-200, -95, 8):
+        first = case.codeblock(96, 8, seed=lone_seeds[8], snr=4.0, limit=8, quiet=True)[0]
+        second = case.codeblock(52, 4, seed=newcomer, snr=4.0, limit=8, quiet=True)[0]
+        case.send([first])
+        case.send_aimed(offset, second, first)
+        case.wait_records(PAIR_LIMIT)
+        case.aim_top(first, report_only=True)
+        case.aim_top(second, report_only=True)
+        case.core(first, 0)
+        case.core(second, 0)
 
     # early termination disabled runs to the limit
     case.note("early termination off")
@@ -1456,6 +1528,93 @@ def steps(case):
     case.check_idle()
 
 
+def starts(case):
+    start(case, "start rule of a core")
+
+    def clean(rows, cb_id, iterations, first, snr=4.0):
+        seed = find_seed(96, rows, snr, stops_after(iterations), start=first)
+        return dict(z=96, rows=rows, seed=seed, snr=snr, cap=8, cb_id=cb_id, early_term=True)
+
+    # Slot 0 stops after two iterations at R = 8. Alone it gives the aim,
+    # its first read-out beat, and slot 1's header is then swept in steps
+    # of 4 cycles from 100 before that beat to 8 after it, across slot 0's
+    # last pass, its stop and its read-out.
+    case.note("slot 0 stops beside a header")
+    stopping = clean(8, 11, 2, 22000)
+    newcomer = clean(8, 12, 2, 22100)
+    alone = case.side_trial(case.side_codeblock(0, **stopping), None,
+                            lone_allowance(8, 2, LONE_MARGIN_CORE))
+    case.command(SIDE_AIM, a=0, b=alone, c=alone, d=0)
+    for offset in range(-100, 9, 4):
+        case.side_trial(case.side_codeblock(0, **stopping),
+                        case.side_codeblock(1, **newcomer, header_at=offset, aimed=True), PAIR_LIMIT)
+
+    # the mirror at R = 4, slot 1 stopping and slot 0's header swept
+    case.note("slot 1 stops beside a header")
+    short_stopping = clean(4, 13, 2, 22200, snr=8.0)
+    short_newcomer = clean(4, 14, 2, 22300, snr=8.0)
+    alone = case.side_trial(None, case.side_codeblock(1, **short_stopping),
+                            lone_allowance(4, 2, LONE_MARGIN_CORE))
+    case.command(SIDE_AIM, a=1, b=alone, c=alone, d=0)
+    for offset in range(-100, 9, 4):
+        case.side_trial(case.side_codeblock(0, **short_newcomer, header_at=offset, aimed=True),
+                        case.side_codeblock(1, **short_stopping), PAIR_LIMIT)
+
+    # Slot 0 stops after three iterations. The same LLRs at a cap of 2 give
+    # the end of its second iteration, where it decides to go on, and slot
+    # 1's header is swept across that decision.
+    case.note("slot 0 goes on beside a header")
+    going_on = clean(8, 15, 3, 22400, snr=2.0)
+    capped = dict(going_on, cap=2, early_term=False)
+    alone = case.side_trial(case.side_codeblock(0, **capped), None, lone_allowance(8, 2, LONE_MARGIN_CORE))
+    case.side_trial(case.side_codeblock(0, **going_on), None, lone_allowance(8, 3, LONE_MARGIN_CORE))
+    case.command(SIDE_AIM, a=0, b=alone, c=alone, d=0)
+    for offset in range(-64, 9, 8):
+        case.side_trial(case.side_codeblock(0, **going_on),
+                        case.side_codeblock(1, **newcomer, header_at=offset, aimed=True), PAIR_LIMIT)
+
+    # Slot 1's header comes while slot 0 holds its second pass for it, up
+    # to 160 cycles after slot 0's header. Slot 0's beats are offered back
+    # to back, so its load buffer must fill.
+    case.note("second header in the hold")
+    for rows, delays, cap in ((8, range(0, 161, 10), 3), (42, (40, 100), 2)):
+        first = dict(z=96, rows=rows, seed=22500 + rows, snr=0.0, cap=cap, cb_id=17)
+        second = dict(z=96, rows=rows, seed=22600 + rows, snr=0.0, cap=cap, cb_id=18)
+        for delay in delays:
+            case.side_trial(case.side_codeblock(0, **first, fills=True),
+                            case.side_codeblock(1, **second, header_at=delay),
+                            PAIR_LIMIT if rows <= 8 else 2 * lone_allowance(rows, cap, LONE_MARGIN_CORE))
+
+    # a lone codeblock in slot 1 at R = 42, nothing for slot 0
+    case.note("lone codeblock in slot 1")
+    case.side_trial(None, case.side_codeblock(1, **clean(42, 19, 2, 22700)),
+                    lone_allowance(42, 2, LONE_MARGIN_CORE))
+
+    # At the top, core 0 takes A, small codeblocks then load into cores 1
+    # to 3, and B follows A into core 0 after them. The cores are empty, so
+    # the dispatch rule fixes every core.
+    case.note("core 0 pair split by loads")
+    smalls = ((24, 6), (16, 8), (40, 5), (8, 4), (32, 10), (12, 7))
+    for between in (2, 4, 6):
+        case.write(CONTROL, control(dispatch=0))
+        first = case.codeblock(96, 16, seed=22800 + between, snr=0.0, limit=3, deadline=FAR + 1)[0]
+        loads_between = [case.codeblock(z, rows, seed=22810 + 10 * between + n, snr=2.0, limit=3,
+                                        deadline=FAR + 2 + n, quiet=True)[0]
+                         for n, (z, rows) in enumerate(smalls[:between])]
+        second = case.codeblock(96, 16, seed=22900 + between, snr=0.0, limit=3, deadline=FAR + 20)[0]
+        case.send([first] + loads_between + [second])
+        case.wait_sent()
+        case.write(CONTROL, control())
+        case.wait_records(PAIR_LIMIT)
+        case.core(first, 0)
+        case.core(second, 0)
+        for n, unit in enumerate(loads_between):
+            case.core(unit, 1 + n // 2)
+
+    case.check_counters()
+    case.check_idle()
+
+
 def table(case):
     start(case, "full open-codeblock table")
     case.write(IRQ_ENABLE, 0)
@@ -1581,6 +1740,8 @@ def slots():
     loads(case)
     case.command(WATCHDOG, b=400000)
     steps(case)
+    case.command(WATCHDOG, b=300000)
+    starts(case)
     return case
 
 
