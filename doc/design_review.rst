@@ -148,11 +148,17 @@ and from the memories' ports as the kit gives them.
        against the 2,488 that 1,575 Mb/s allows.
      - serious
      - The first write-back comes 8 cycles after the last read, as the stage
-       table gives, and a new codeblock starts only when the other slot is
-       free or at the end of an iteration, so both slots run the same row in
-       turn. The generator orders rows and columns for this case.
-     - The generator's cycles per iteration and the workload run's
-       throughput figure.
+       table gives, and the generator orders rows and columns for this case.
+       A new codeblock joins a slot with iterations left at an iteration
+       boundary or just after its first pass of one, and beside a slot with
+       none it holds its second pass until the other slot's next codeblock
+       has joined it, so both slots run the same row in turn and two
+       codeblocks that end together start together. Each load context keeps
+       two reads in flight, so the first iteration's loads hold few passes.
+     - The generator's cycles per iteration, and the workload run: 96
+       codeblocks at the full ingress rate, timed from record 24 to record
+       88, which fails above 2,488 cycles a codeblock a core (2,464.0 in run
+       019).
    * - Small-class pairing of a Z = 32, R = 42 codeblock with a Z = 16,
        R = 10 one decodes the second with the wrong shifts and rows.
      - serious
@@ -226,9 +232,9 @@ Cases from a later reading of the plan
 --------------------------------------
 
 Four further cases were worked through the plan and the requirements, with
-nothing run. Each was then tested on the design. None found a fault, but
-two showed behaviour that the specification had left open, which it now
-states.
+nothing run. Each was then tested on the design. One held at a change of
+codeblocks and is fixed, and two showed behaviour that the specification had
+left open, which it now states.
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +256,19 @@ states.
        cycles, and two codeblocks to core 0 at the top).
    * - Partners at different layers stall on every drop in pass length,
        about 152 cycles in 788, which gives about 1.39 Gb/s.
-     - serious (if it held)
-     - None needed. The aligned-start rule starts a new codeblock behind its
-       partner's first pass of an iteration, so both run the same rows.
-     - Testbench slots run, second part (802 cycles per iteration pair at Z = 96 and
-       R = 42 against 2 x 401) and the workload run (1,665.6 Mb/s).
+     - serious
+     - Partners never run different rows: a new codeblock joins only at an
+       iteration boundary of its partner or just after the partner's first
+       pass of one. But a start rule that only joined at a boundary left a
+       core's two slots a whole iteration apart at the full ingress rate, so
+       at every change of codeblocks one slot's last iteration and the
+       other's first ran alone (2,643 cycles a codeblock a core). A new
+       codeblock beside a slot with no iteration left now holds its second
+       pass until the other slot's next codeblock has joined it.
+     - Testbench slots run, second part (802 cycles per iteration pair at
+       Z = 96 and R = 42 against 2 x 401), and the workload run over a
+       steady state (2,464.0 cycles a codeblock a core in run 019, against
+       2,643.2 with the earlier rule).
    * - With all 64 table entries waiting for retransmission, a new
        codeblock either blocks the retransmissions or is lost without a
        record.
@@ -273,3 +287,113 @@ states.
      - Testbench counting run, second part (records released in adjacent cycles on both
        phases of clk_ctrl, counters exact) and its first part (adjacent
        expiry events counted exactly).
+
+Review of the start rule
+------------------------
+
+The start rule of a core's two slots and the load contexts' second read in
+flight changed the architecture after the base layout, and were reviewed in
+the same way: a reader who had no part in the change got the requirements
+and the specification, worked the cases below through them with a
+pass-level cycle model of one core, and reported each one that failed. The
+specification now states the rule as the core applies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Read as decided when a header is taken, the rule lets a codeblock
+       that waited for its partner's iteration boundary start without the
+       hold although the partner then has no iteration left, so the slots
+       stay one iteration apart (2,584 to 2,605 cycles a codeblock in the
+       model).
+     - serious
+     - The rule applies in every cycle in which a new codeblock could make
+       its first or second pass, and the specification says so.
+     - Workload run: the slots are in step from the second change of
+       codeblocks on, 2,464.0 cycles a codeblock a core (run 019).
+   * - With early termination the stop is known about 20 cycles after an
+       iteration ends. A codeblock that joins at that boundary and whose
+       partner then stops runs apart from the partner's next codeblock for
+       good (about 8% in the model).
+     - moderate
+     - A slot whose stop decision is pending still has iterations left, and
+       the hold applies in any cycle in which the new codeblock has made only
+       its first pass and the partner has no iteration left, so a stop that
+       is known during that first pass still brings the pair together.
+     - Slots run, third part (headers swept across the other slot's stop
+       and across a decision to go on, at the lone core). With early
+       termination on and every codeblock stopping after 3 or 4 iterations,
+       the bench measured 1,276.0 and 1,677.4 cycles a codeblock a core,
+       within 0.7% of (k x 802 + 128) / 2, in a case that is not part of
+       the committed runs.
+   * - A load context that may issue a read without a place for its return
+       stops the shared read pipeline when its slot holds with a full load
+       buffer, and every core's loading stops.
+     - serious (if it held)
+     - None needed. A context issues a read only when its output register
+       or the spare behind it is free for the return. The specification now
+       states this rule and the read's 4 cycles.
+     - Slots run, third part (a second header during the hold, with the
+       first slot's load buffer shown full, and at the top a pair on core 0
+       split by loads into the other cores), and the load context's
+       assertion that no return meets a full register, in every run.
+   * - If a beat for one slot stayed offered at the core's load port until
+       taken, a full slot would block the other slot's header.
+     - moderate (if it held)
+     - None needed. The top offers the two slots' beats in turn and a beat
+       moves only with its slot's ready. The specification now says so.
+     - Slots run, third part (the top pair and the lone core's hold sweep).
+   * - The iteration cap allows one iteration a tick, but a codeblock may
+       wait for its partner's iteration boundary, up to one iteration, before
+       its first pass, so with one or two ticks left its record can come
+       after its deadline.
+     - moderate
+     - The wait for the partner's boundary predates this change, and the
+       hold adds at most 127 cycles. The interface specification now says
+       that the cap counts decoding only and gives both waits.
+     - Not tested: no run sends a near-deadline codeblock to a core whose
+       other slot is in mid-iteration.
+   * - Read as waiting for the partner to make a pass, a codeblock beside a
+       partner whose stop is pending, and that partner's next codeblock,
+       could wait for each other for ever.
+     - moderate (if it held)
+     - None needed. A codeblock beside a slot with iterations left starts at
+       that slot's iteration boundary without waiting for a pass of it. The
+       specification now says so.
+     - Slots run, third part, and the early run's pair across a stop, each
+       trial with a cycle limit.
+   * - The throughput text named rows 0 and 1 for the first loads and did
+       not write out its sum.
+     - minor
+     - Corrected to the first two rows of the schedule, with the sum.
+     - Workload run.
+   * - "No word is read again before at least eight more passes" is false
+       for a lone slot at R = 4, where a C2V word is read again after three
+       passes of its own.
+     - minor
+     - None needed for the hazard: those passes are at least 16 cycles long,
+       which leaves room for the four accesses of each.
+     - Rows run (R = 4 alone at eight lifting sizes, bit-exact).
+   * - With different R in a core's two slots the slots are not in step, and
+       a short codeblock waits up to an iteration at each change.
+     - minor
+     - The specification claims step only for equal R. The throughput goal
+       is at one Z and R.
+     - None; no limit is set for mixed R.
+   * - The workload run's parameters were not given.
+     - minor
+     - The specification's Throughput section states them.
+     - Workload run.
+   * - The core's load port has no stated behaviour in reset, and its ready
+       may be high while rst_core_n is low.
+     - minor
+     - None needed. The port lies inside the top, whose load contexts are
+       reset by a copy of the same registered reset, taken at the same edge,
+       and offer nothing while it acts.
+     - Reset run (rst_core_n in mid traffic, an ingress word offered in the
+       first cycle after it).
