@@ -11,8 +11,11 @@ Clocks and resets
 
 Drive clk_ctrl from clk_core through a divide-by-two whose output rises with
 every second rising edge of clk_core. The block times every path between the
-two clocks as a synchronous path, so the skew between the two roots at the
-block's pins must stay within the clock uncertainty of the control clock.
+two clocks as a synchronous path. clk_ctrl must reach its pin of the block
+no more than 20 ps earlier or 20 ps later than clk_core reaches its own.
+Sign-off times the block's crossings between the two clocks with that 20 ps
+added to each clock's own uncertainty, which the top's constraints hold as
+an inter-clock uncertainty.
 Both resets are synchronous and active low. Hold each asserted for at least
 four cycles of its own clock, with its clock running. You can reset either
 domain alone, with the outcomes that the interface specification gives.
@@ -37,8 +40,15 @@ revision at 940 ps, each with clk_ctrl at twice the period. ``make views``
 writes each revision's GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and
 constraints into ``build/views/980`` and ``build/views/940``; the second
 also holds the ECO scripts and the count of instances that each round
-changed. The constraints are the same file for both, read with
-``CORE_PERIOD`` at 980 or 940.
+changed. The constraints are standalone SDC with the revision's own
+periods, one file a level and mode (``ldpc_core_func.sdc``,
+``ldpc_core_shift.sdc``, ``ldpc_top_func.sdc`` and ``ldpc_top_shift.sdc``).
+You can read them with the folder's netlists, SPEF and Liberty alone, without
+any file of the project or of sign-off. They are written in OpenROAD from the
+project's constraints on the revision's final netlists and SPEF, with the
+clocks propagated, and each port budget counts from the clock pin of one
+register (``-reference_pin``), the one nearest the mean arrival at SS, TT
+and FF.
 
 =============================== ====================== ======================
 item                            base, 980 ps           final, 940 ps

@@ -190,9 +190,9 @@ views-940: $(TOP_ECO_LAST)/abstract/ldpc_top.lef $(CORE_ECO_LAST)/abstract/ldpc_
 	  cp $$last/6_final.spef $(VIEWS)/940/$$level.spef; \
 	  cp $$last/abstract/$$level.lef $(VIEWS)/940/$$level.lef; \
 	  for corner in SS TT FF; do cp $$last/abstract/$${level}_$$corner.lib $(VIEWS)/940/; done; \
-	  cp constraints/$$level.sdc $(VIEWS)/940/$$level.sdc; \
 	  cp flow/$$level/eco.tcl $(VIEWS)/940/eco/$${level}_eco.tcl; \
 	done
+	$(call handoff_sdc,$(VIEWS)/940,$(ECO_PERIOD))
 	cp flow/eco.mk $(PNR_ECO_HOOK) $(VIEWS)/940/eco/
 	for level in ldpc_core ldpc_top; do \
 	  rounds=$(CORE_ECO_ROUNDS); [ $$level = ldpc_top ] && rounds=$(TOP_ECO_ROUNDS); \
@@ -200,7 +200,7 @@ views-940: $(TOP_ECO_LAST)/abstract/ldpc_top.lef $(CORE_ECO_LAST)/abstract/ldpc_
 	    cp $(BUILD)/$${level}_940/round$$round/changes.txt $(VIEWS)/940/eco/$${level}_round$${round}_changes.txt; \
 	  done; \
 	done
-	@echo "views: the constraints are the base's, read with CORE_PERIOD = $(ECO_PERIOD)" > $(VIEWS)/940/README.txt
+	@echo "views: the constraints are standalone SDC at CORE_PERIOD = $(ECO_PERIOD), one file a level and mode (LEVEL_func.sdc, LEVEL_shift.sdc)" > $(VIEWS)/940/README.txt
 	@ls $(VIEWS)/940 $(VIEWS)/940/eco
 
 # Run the own checks on the revision's layouts

@@ -298,6 +298,26 @@ abstract-top: $(BUILD)/ldpc_top/abstract/ldpc_top.lef
 VIEWS = $(BUILD)/views
 views: views-980 views-940
 
+# Write both levels' constraints into a views folder, one standalone file a
+# mode, from the folder's own netlists, wires and core views
+# They are read in OpenROAD, as sign-off reads them. In the router's own
+# session at_mean_arrival takes a clock-gated register as the reference
+# pin, whose rising edge OpenSTA does not see in shift mode, and a file
+# written there leaves every port budget of that mode untimed.
+# $(call handoff_sdc,FOLDER,PERIOD)
+define handoff_sdc
+	@mkdir -p $(VIEWS)/logs
+	@for level in ldpc_core ldpc_top; do for mode in func shift; do \
+	  log=$(VIEWS)/logs/$(notdir $1)_$${level}_$$mode.log; \
+	  echo "views: writing the $$mode constraints of $$level for $2 ps"; \
+	  LEVEL=$$level SDC_FILE=constraints/$$level.sdc STAGE_INPUT=$1/$$level.v SPEF_FILE=$1/$$level.spef CORE_VIEWS=$1 \
+	    SIGNOFF_MODE=$$mode CORE_PERIOD=$2 SDC_OUTPUT=$1/$${level}_$$mode.sdc \
+	    openroad -no_init -no_splash -exit -threads $(PNR_THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	    || { tail -30 $$log; exit 1; }; \
+	  grep -h "^handoff: [0-9]* port delays" $$log; \
+	done; done
+endef
+
 views-980: $(BUILD)/ldpc_top/abstract/ldpc_top.lef $(BUILD)/ldpc_core/abstract/ldpc_core.lef
 	@rm -rf $(VIEWS)/980; mkdir -p $(VIEWS)/980
 	for level in ldpc_core ldpc_top; do \
@@ -306,6 +326,6 @@ views-980: $(BUILD)/ldpc_top/abstract/ldpc_top.lef $(BUILD)/ldpc_core/abstract/l
 	  cp $(BUILD)/$$level/6_final.spef $(VIEWS)/980/$$level.spef; \
 	  cp $(BUILD)/$$level/abstract/$$level.lef $(VIEWS)/980/$$level.lef; \
 	  for corner in SS TT FF; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(VIEWS)/980/; done; \
-	  cp constraints/$$level.sdc $(VIEWS)/980/$$level.sdc; \
 	done
+	$(call handoff_sdc,$(VIEWS)/980,$(CORE_PERIOD))
 	@ls $(VIEWS)/980
