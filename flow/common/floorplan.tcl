@@ -132,3 +132,25 @@ proc give_ports_own_drivers {buffer_master} {
   puts "ports: $count output ports given a driver of their own"
   return $count
 }
+
+# Keep or free the nets between the ports and their buffers
+# Setup repair removes buffers where that helps timing, and once took the
+# buffer off an input port, which then drove logic directly. The port nets
+# are marked dont-touch while setup is repaired, which keeps every port's
+# buffer and leaves repair free everywhere else. They are freed again for
+# the steps that connect to them, such as the clock gates' test enables.
+# The clock ports are left to the tree.
+proc keep_port_nets {keep} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch $keep
+    incr count
+  }
+  puts "ports: $count port nets [expr {$keep ? "kept" : "freed"}]"
+  return $count
+}

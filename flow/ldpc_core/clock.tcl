@@ -144,7 +144,9 @@ report_tree_figures tree $results/4_cts_tree.figures
 # Repair setup, then hold
 # Hold is repaired 6 ps past zero because the core's registers time a few
 # ps worse inside the top than alone.
+keep_port_nets 1
 repair_timing -setup -setup_margin 10
+keep_port_nets 0
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement

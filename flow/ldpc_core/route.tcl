@@ -24,7 +24,9 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup, then hold
+keep_port_nets 1
 repair_timing -setup -setup_margin 5
+keep_port_nets 0
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_route_congestion.rpt

@@ -193,7 +193,9 @@ report_clock_skew -hold
 report_tree_figures tree $results/4_cts_tree.figures
 
 # Repair setup, then hold
+keep_port_nets 1
 repair_timing -setup -setup_margin 10
+keep_port_nets 0
 hold_ingress_early
 repair_timing -hold -hold_margin 6
 detailed_placement

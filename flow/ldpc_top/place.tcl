@@ -117,7 +117,9 @@ detailed_placement
 
 # Repair setup before the clock tree
 estimate_parasitics -placement
+keep_port_nets 1
 repair_timing -setup -setup_margin 10
+keep_port_nets 0
 detailed_placement
 check_placement
 check_flow_rules

@@ -26,7 +26,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Repair setup, then hold
 # The top's extracted wires came out 36 ps slower than the global routes
 # (+11.1 ps against -24.5 ps), so setup is repaired with that much margin.
+keep_port_nets 1
 repair_timing -setup -setup_margin 40
+keep_port_nets 0
 hold_ingress_early
 repair_timing -hold -hold_margin 6
 detailed_placement
