@@ -100,14 +100,14 @@ module ldpc_load_context #(
   reg          candidate_zero;
   reg          candidate_header;
 
-  // Output register, a spare behind it, and the reads in flight
+  // Two output registers, taken in turn, and the reads in flight
   reg  [1:0]   in_flight;
-  reg          held_valid;
-  reg          held_header;
-  reg  [287:0] held_llr_inverse;
-  reg          spare_valid;
-  reg          spare_header;
-  reg  [287:0] spare_llr_inverse;
+  reg  [1:0]   held_count;
+  reg          write_entry;
+  reg          read_entry;
+  reg  [1:0]   entry_header;
+  reg  [287:0] entry0_llr_inverse;
+  reg  [287:0] entry1_llr_inverse;
 
   // Look up the next column a step ahead, so that the ROM stays out of the
   // word arithmetic
@@ -131,7 +131,7 @@ module ldpc_load_context #(
   wire         take_beat = beat_next && candidate_free;
   wire         walk_step = walking && !header_pending && (!column_active || take_beat);
   wire         walk_end = walk_step && order_index == 6'd49 && (half || !column_active);
-  wire         finished = active && released && !held_valid && !spare_valid;
+  wire         finished = active && released && held_count == 2'd0;
 
   assign idle = !active;
 
@@ -240,19 +240,15 @@ module ldpc_load_context #(
     end
   end
 
-  // Issue a read only while the output register and the spare can take
-  // every return, so two reads can be in flight. A full pair frees when the
-  // core takes its beat in this cycle, which the dispatcher adds late to
-  // request_held. Returns arrive in order, into the output register when it
-  // is free and otherwise into the spare.
-  wire [1:0]   occupied = in_flight + {1'b0, held_valid} + {1'b0, spare_valid};
-  wire         held_free = !held_valid || head_taken;
-  wire         spare_moves = held_free && spare_valid;
-  wire         return_to_held = return_valid && held_free && !spare_valid;
-  wire         return_to_spare = return_valid && !return_to_held;
+  // Issue a read only while the two output registers can take every return,
+  // so two reads can be in flight. Full registers free one when the core
+  // takes its beat in this cycle, which the dispatcher adds late to
+  // request_held. Returns arrive in order and fill the registers in turn,
+  // and the core takes them in the same turn.
+  wire [1:0]   occupied = in_flight + held_count;
 
   assign request_free = candidate_valid && occupied < 2'd2;
-  assign request_held = candidate_valid && occupied == 2'd2 && held_valid;
+  assign request_held = candidate_valid && occupied == 2'd2 && held_count != 2'd0;
   assign request_word = candidate_word;
   assign request_phase = candidate_phase;
   assign request_zero = candidate_zero;
@@ -261,59 +257,55 @@ module ldpc_load_context #(
   always @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
-      held_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      held_count <= 2'd0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
       in_flight <= in_flight + {1'b0, request_taken} - {1'b0, return_valid};
-      if (spare_moves || return_to_held)
-        held_valid <= 1'b1;
-      else if (head_taken)
-        held_valid <= 1'b0;
-      if (return_to_spare)
-        spare_valid <= 1'b1;
-      else if (spare_moves)
-        spare_valid <= 1'b0;
+      held_count <= held_count + {1'b0, return_valid} - {1'b0, head_taken};
+      if (return_valid)
+        write_entry <= !write_entry;
+      if (head_taken)
+        read_entry <= !read_entry;
     end
   end
 
   always @(posedge clk) begin
-    if (spare_moves)
-      held_header <= spare_header;
-    else if (return_to_held)
-      held_header <= return_header;
-    if (return_to_spare)
-      spare_header <= return_header;
+    if (return_valid)
+      entry_header[write_entry] <= return_header;
   end
 
   // Load the beats through clock gates, since the registers are wide. Keep
   // them inverted, because the kit's flops have only a QN output.
-  wire         held_clk;
-  wire         spare_clk;
+  wire         entry0_clk;
+  wire         entry1_clk;
 
-  ldpc_clock_gate u_held_gate (
+  ldpc_clock_gate u_entry0_gate (
     .clk       (clk),
-    .enable    (spare_moves && !spare_header || return_to_held && !return_header),
+    .enable    (return_valid && !return_header && !write_entry),
     .test_mode (test_mode),
-    .gated_clk (held_clk)
+    .gated_clk (entry0_clk)
   );
 
-  always @(posedge held_clk) begin
-    held_llr_inverse <= spare_moves ? spare_llr_inverse : return_data_inverse;
-  end
-
-  ldpc_clock_gate u_spare_gate (
+  ldpc_clock_gate u_entry1_gate (
     .clk       (clk),
-    .enable    (return_to_spare && !return_header),
+    .enable    (return_valid && !return_header && write_entry),
     .test_mode (test_mode),
-    .gated_clk (spare_clk)
+    .gated_clk (entry1_clk)
   );
 
-  always @(posedge spare_clk) begin
-    spare_llr_inverse <= return_data_inverse;
+  always @(posedge entry0_clk) begin
+    entry0_llr_inverse <= return_data_inverse;
   end
 
-  assign head_valid = held_valid;
-  assign head_llr = ~held_llr_inverse;
+  always @(posedge entry1_clk) begin
+    entry1_llr_inverse <= return_data_inverse;
+  end
+
+  wire         held_header = entry_header[read_entry];
+
+  assign head_valid = held_count != 2'd0;
+  assign head_llr = read_entry ? ~entry1_llr_inverse : ~entry0_llr_inverse;
   assign head_desc = held_header ? header : {39'd0, SLOT_BIT};
 
   assign release_valid = release_pending;
@@ -334,11 +326,11 @@ module ldpc_load_context #(
   // Check the register hand-over and the job hand-over
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(return_valid && held_valid && !head_taken && spare_valid))
+      assert (!(return_valid && held_count == 2'd2))
       else $error("load context register overrun");
       assert (!(return_valid && in_flight == 2'd0))
       else $error("load context return without a read");
-      assert (!(head_taken && !held_valid))
+      assert (!(head_taken && held_count == 2'd0))
       else $error("load context register underrun");
       assert (!(job_valid && active))
       else $error("job for a core slot that is still loading");
