@@ -189,7 +189,8 @@ no. rule                                                         reason
 
 The iteration cap is computed in stage 2 from the time base of that cycle. A
 pick held in stage 3 keeps it, so its remaining time can be a tick older than
-at the commit.
+at the commit. Stage 2 reads ITER_SHIFT through a register of the core clock,
+so a new value is used from the second core cycle after CONTROL changes.
 
 What the models check
 ---------------------

@@ -566,6 +566,20 @@ module ldpc_arbiter (
     .earliest (search_deadline)
   );
 
+  // Take ITER_SHIFT into the core clock
+  // The cap's shift and compare take most of a cycle, so the field from the
+  // control clock's register file is registered here first. That leaves the
+  // crossing one flop to the next, within the skew allowed between the
+  // clock pins.
+  reg  [3:0]   iter_shift_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      iter_shift_q <= 4'd0;
+    else
+      iter_shift_q <= cfg_iter_shift;
+  end
+
   // Dispatch pipeline. Stage 1 is the two searches, stage 2 takes two steps
   // (place and remaining time, caps), and stage 3 commits through the table
   // port. Only one pick is in flight.
@@ -629,8 +643,8 @@ module ldpc_arbiter (
           pick_state <= PICK_CHECK;
         end
         PICK_CHECK: begin
-          first_cap <= iteration_cap(head_limit, head_remaining, cfg_iter_shift);
-          second_cap <= iteration_cap(partner_limit, partner_remaining, cfg_iter_shift);
+          first_cap <= iteration_cap(head_limit, head_remaining, iter_shift_q);
+          second_cap <= iteration_cap(partner_limit, partner_remaining, iter_shift_q);
           pick_state <= place_valid ? PICK_COMMIT : PICK_IDLE;
         end
         default: begin
