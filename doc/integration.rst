@@ -20,13 +20,14 @@ Both resets are synchronous and active low. Hold each asserted for at least
 four cycles of its own clock, with its clock running. You can reset either
 domain alone, with the outcomes that the interface specification gives.
 
-The block's clock tree is deep. Each core's tree takes 314.9 to 318.0 ps
+The block's clock tree is deep. Each core's tree takes 310.1 to 312.2 ps
 at SS from its clock pin, and the top's tree is balanced to that: the top's
-registers that face the cores are clocked at a mean of 638 to 651 ps after
-clk_core reaches the block's pin at SS, and 355 to 363 ps at FF, and each
-core's port registers within 21.5 ps of them (``make clock-levels`` on the
-layouts of ``6742397`` and ``06fcf06``, which both revisions share).
-clk_ctrl's registers are clocked within 10 ps of clk_core's. The port
+registers that face the cores are clocked at a mean of 586 to 602 ps after
+clk_core reaches the block's pin at SS, and 333 to 342 ps at FF, and each
+core's port registers within 20.9 ps of them (``make clock-levels`` on the
+layouts of run 019, which both revisions share but for one cell of the
+top). clk_ctrl's registers are clocked within 4 ps of clk_core's on the
+mean (the layout flow's figures). The port
 budgets count from the mean arrival at the registers, so an abutting block
 sees the block's ports as if clocked at that mean. The block's timing views
 (``make views``) carry these latencies; they are written one corner a
@@ -61,30 +62,25 @@ resets, outside the block       30% of their clock     30% of their clock
 scan ports, outside the block   40% of their clock     40% of their clock
 core ports, outside the core    input 294 ps (30%),    input 282 ps (30%),
                                 output 490 ps (50%)    output 470 ps (50%)
-clock insertion, core           314.9 to 318.0 ps SS   the same layout
-top registers at the cores      638 to 651 ps SS,      the same layout
-                                355 to 363 ps FF
-power, sign-off (TT workload)   core 109.1 mW; top     core 112.4 mW; top
-                                510.0 mW with cores    524.7 mW with cores
-static IR drop, sign-off        core 0.27%; top 1.25%  core 0.29%; top 1.29%
-                                VDD, 1.28% VSS         VDD, 1.32% VSS
-ECO rounds                      none                   one a level, no
-                                                       instance changed
+clock insertion, core           310.1 to 312.2 ps SS   the same layout
+top registers at the cores      586 to 602 ps SS,      the same layout but
+                                333 to 342 ps FF       one cell
+power, sign-off (TT workload)   core 113.6 mW; top     not measured
+                                not measured
+static IR drop, sign-off        core 0.31% VDD, 0.33%  not measured
+                                VSS; top not measured
+ECO rounds                      none                   one a level: the core
+                                                       none changed, the top
+                                                       one cell's threshold
+                                                       voltage
 =============================== ====================== ======================
 
-The base revision's figures come from its sign-off runs (run 015, and its
-release runs from a clean checkout in run 017), the final revision's from
-its runs at 940 ps (run 016; the core's release run from a clean checkout
-and the top's slack check in run 018 give the same figures). The base revision is signed off; the
-final revision is not (its release runs fail on sign-off's frozen check
-alone, which cannot compare a round that changed nothing with its start;
-see the README). The final revision's rounds found both levels
-within 940 ps on sign-off's extraction of the base and changed no instance,
-so its layouts and netlists are the base's, and its timing views differ
-from the base's only in the clock pin's minimum_period, which follows the
-period's uncertainty (the core's 926.2 ps at SS against 927.4 ps; run
-017). The drop is the static drop over the die with ideal supplies at the
-top's M7 pins; the top's figure includes the cores' current.
+The figures come from run 019. Its core is signed off at 980 ps; its top's
+sign-off run at 980 ps passed its slack check (+40.0 ps setup, +6.3 ps hold)
+and power check but had not ended, and neither level has been signed off
+at 940 ps on these layouts (see the README). The drop is the static drop
+over the die with ideal supplies at the top's M7 pins; the top's figure
+includes the cores' current.
 
 Rate dematcher
 --------------

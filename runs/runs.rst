@@ -70,7 +70,18 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 017 ldpc_core bd9faae   release    +59.3    0        +13.6    n/a       0        36,156    81,640   48.0%
 017 ldpc_top  bd9faae   release    +51.0    0        +6.4     n/a       0        342,054   57,351   71.2%
 018 ldpc_core 6e8c11b   rel 940    +20.5    0        +13.6    n/a       0        36,156    81,640   48.0%
-018 ldpc_top  6e8c11b   rel 940    +32.2    0        +6.4       n/a       0        342,054   57,351   71.2%
+018 ldpc_top  6e8c11b   rel 940    +32.2    0        +6.4     n/a       0        342,054   57,351   71.2%
+019 ldpc_core 9bad51a   final      +63.4    0        +9.3     n/r       0        36,264    82,696   48.2%
+019 ldpc_core 9bad51a   sign-off   +77.6    0        +8.8     n/a       0        36,264    82,696   48.2%
+019 ldpc_core c031dd4   final      +49.6    0        +7.5     0         0        36,268    82,559   48.2%
+019 ldpc_core c031dd4   sign-off   +60.2    0        +7.5     n/a       0        36,268    82,559   48.2%
+019 ldpc_core c031dd4   eco 940    +10.8    0        +7.5     n/a       0        36,268    82,559   48.2%
+019 ldpc_top  c031dd4   final      +35.2    0        +5.9     80        0        343,679   66,591   71.5%
+019 ldpc_top  c031dd4   eco 940    +6.9     0        +6.3     n/a       0        n/r       n/r      71.5%
+019 ldpc_top  e5619aa   final      -1.7     -1.7     +8.2     n/r       0        n/r       60,279   71.4%
+019 ldpc_top  90feb0a   final      +40.4    0        +6.6     n/r       0        n/r       64,876   71.5%
+019 ldpc_top  90feb0a   sign-off   +40.0    0        +6.3     n/a       n/r      n/r       64,876   71.5%
+019 ldpc_top  90feb0a   eco 940    +4.6     0        +6.3     n/a       0        n/r       64,890   71.5%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -136,9 +147,16 @@ core's run fails on the frozen check alone; the top's was cut off by the
 session's end, and its row gives the slack check's reports. The rows sign
 nothing off.
 
+Run 019 changed the RTL and laid out both levels again. Its sign-off rows
+are the sign-off command's figures: the core's whole run on the RTL of
+``90feb0a``, and the top's slack check, from a run that had not ended
+(n/r: not read). The top's eco 940 row of ``c031dd4`` is the round on the
+top that failed its size check, whose layout was replaced.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the
-layout of ``6742397`` and its ldpc_top rows from the top's passing run on
-the layout of ``06fcf06`` (both run 015). Its ldpc_core_940 and
-ldpc_top_940 rows come from the 940 ps runs of run 016 (the core's second
-whole run, the top's whole run), both on those layouts.
+layout of run 019 (the RTL of ``90feb0a``). Its ldpc_top rows come from the
+top's passing run on the layout of ``06fcf06`` (run 015), and its
+ldpc_core_940 and ldpc_top_940 rows from the 940 ps runs of run 016 (the
+core's second whole run, the top's whole run), both on the earlier layouts,
+since no run on run 019's layouts at those configurations has ended.

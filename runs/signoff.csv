@@ -1,18 +1,19 @@
 name,figure,value
-ldpc_core,bench_cycles,18232
-ldpc_core,bench_throughput_mbps,1665.6
-ldpc_core,cell_area_um2,15088.6
+ldpc_core,bench_core_cycles_per_codeblock,2464
+ldpc_core,bench_cycles,39424
+ldpc_core,bench_throughput_mbps,1590.2
+ldpc_core,cell_area_um2,15201.1
 ldpc_core,core_area_um2,75694.7
 ldpc_core,die_area_um2,76912.4
 ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,4
-ldpc_core,hold_slack_ns,0.013554
+ldpc_core,hold_slack_ns,0.007526
 ldpc_core,period_ns,0.98
-ldpc_core,power_mw,109.145
-ldpc_core,setup_slack_ns,0.059349
-ldpc_core,synth_cells,71979
-ldpc_core,timed_endpoints,103490
-ldpc_core,wire_length_um,1.10207e+06
+ldpc_core,power_mw,113.567
+ldpc_core,setup_slack_ns,0.06018
+ldpc_core,synth_cells,73100
+ldpc_core,timed_endpoints,103546
+ldpc_core,wire_length_um,1.09704e+06
 ldpc_core_940,bench_cycles,18232
 ldpc_core_940,bench_throughput_mbps,1736.5
 ldpc_core_940,cell_area_um2,15088.6
