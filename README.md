@@ -22,8 +22,9 @@ freeze), and laid out both levels again.
   setup, +7.5 ps hold, 1,590.2 Mb/s); ldpc_top not signed off: its sign-off run on this layout passed the 17 checks that had ended (among them slack at +40.0 ps setup and +6.3 ps hold, power, electrical, lvs, gatesim, size and mutants) when the session had to stop, with drc, ir, routing, levels, goals and record still to come.
 - The final revision (940 ps): **not signed off.** One ECO round a level changed 0 of 82,574 instances of the core and 1 of 64,890 of the top, and the rounds' scan shift, four-state reset and layout checks pass, but no sign-off run at 940 ps ended on these layouts: the core's was stopped three times by the memory guard beside the top's base run, and the top's needs the core's. Sign-off's frozen check with the base's netlist as its start passes 4 of 4 at the core.
 - The earlier layouts, signed off at 980 ps in release runs (run 017, at
-  `bd9faae`), sustained 1,482.4 Mb/s in the steady-state workload run, below
-  the specification's 1,575 Mb/s; they are replaced by these.
+  `bd9faae`) and named release 1.0 at `c7301a3`, sustained 1,482.4 Mb/s in
+  the steady-state workload run, below the specification's 1,575 Mb/s; they
+  are replaced by these, which are not yet a release.
 
 What is closed and what is open is listed below.
 
