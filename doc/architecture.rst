@@ -222,10 +222,11 @@ Three interlocks hold reads, always for two cycles at a time:
 Each slot has its own load buffer and its own ready on the load port, so a
 slot's beats never wait behind the other slot's. The top offers the two
 slots' beats in turn, one a cycle when both have one, and a beat moves only
-with its slot's ready high. Each load context issues a read of the deferral
-memory only when its output register, or the spare register behind it, is
-free for the return, which comes 4 cycles after the read, so the shared read
-pipeline never waits for a core. The two slots' passes alternate, so a slot
+with its slot's ready high. Each load context has two output registers,
+which returns fill in turn and the core empties in the same turn. A context
+issues a read of the deferral memory only while one of them is free for the
+return, which comes 4 cycles after the read, so up to two reads are in
+flight and the shared read pipeline never waits for a core. The two slots' passes alternate, so a slot
 that waits for a load beat also holds the other slot's next pass. The beats
 come from the deferral memory, which nothing in the core holds, so such a
 wait always ends.

@@ -335,8 +335,8 @@ specification now states the rule as the core applies it.
        stops the shared read pipeline when its slot holds with a full load
        buffer, and every core's loading stops.
      - serious (if it held)
-     - None needed. A context issues a read only when its output register
-       or the spare behind it is free for the return. The specification now
+     - None needed. A context issues a read only while one of its two
+       output registers is free for the return. The specification now
        states this rule and the read's 4 cycles.
      - Slots run, third part (a second header during the hold, with the
        first slot's load buffer shown full, and at the top a pair on core 0
