@@ -1,5 +1,5 @@
 Sustained throughput, the start rule and a new layout of both revisions
-======================================================================
+========================================================================
 
 This run measures the sustained throughput over a steady state, finds the
 cause of its miss in the core's start rule, fixes it together with the load

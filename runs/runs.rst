@@ -52,7 +52,7 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 014 ldpc_core ce3a5c9   cts t4     +29.3    0        +11.2    n/a       n/a      36,499    85,533   50.0%
 014 ldpc_core ce3a5c9   cts t5     +45.2    0        +11.1    n/a       n/a      36,601    86,605   50.1%
 014 ldpc_core ce3a5c9   cts t6     +35.3    0        +11.0    n/a       n/a      36,182    81,725   49.5%
-014 ldpc_core d36592a   route      stopped: no access to one band of memory pins (DRT-0073)
+014 ldpc_core d36592a   route      stopped  n/a      n/a      n/a       n/a      n/a       n/a      n/a
 014 ldpc_core a74c5a8   cts        +29.6    0        +11.0    n/a       n/a      36,164    81,762   48.0%
 014 ldpc_core a74c5a8   final      +45.1    0        +9.1     n/r       0        36,167    81,655   48.0%
 014 ldpc_core a74c5a8   final 940  +6.3     0        n/a      n/r       0        36,167    81,655   48.0%
@@ -82,6 +82,11 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 019 ldpc_top  90feb0a   final      +40.4    0        +6.6     n/r       0        n/r       64,876   71.5%
 019 ldpc_top  90feb0a   sign-off   +40.0    0        +6.3     n/a       n/r      n/r       64,876   71.5%
 019 ldpc_top  90feb0a   eco 940    +4.6     0        +6.3     n/a       0        n/r       64,890   71.5%
+020 ldpc_core 8305f22   final      +49.6    0        +7.5     0         0        36,268    82,559   48.2%
+020 ldpc_core 8305f22   sign-off   +60.2    0        +7.5     n/a       0        36,268    82,559   48.2%
+020 ldpc_top  8305f22   final      +40.4    0        +6.6     n/r       0        n/r       64,876   71.5%
+020 ldpc_top  8305f22   sign-off   +40.0    0        +6.3     n/a       0        n/r       64,876   71.5%
+020 ldpc_core 8305f22   s-off 940  +21.4    0        +7.5     n/a       0        36,268    82,559   48.2%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -130,6 +135,9 @@ Run 015 rebuilt the top on that core. Its balanced row is the top after the
 balance stage, which moves only the delay buffers at the cores' clock pins,
 so its overflow is that of the route before it.
 
+The route row of ``d36592a`` (run 014) stopped in detailed routing with no
+access to one band of memory pins (DRT-0073).
+
 Run 016 is the final revision at 940 ps. Its eco rows are the first ECO
 round of each level, on the flow's own extraction of the round (the round
 changed no instance, so the layout is the base's, with no global route to
@@ -153,10 +161,15 @@ are the sign-off command's figures: the core's whole run on the RTL of
 (n/r: not read). The top's eco 940 row of ``c031dd4`` is the round on the
 top that failed its size check, whose layout was replaced.
 
+Run 020 rebuilt run 019's layouts from ``8305f22`` (the RTL, constraints
+and flow of ``90feb0a``) on an empty build folder, with the same flow
+figures, and ran the sign-off command on both base levels to their ends.
+Its sign-off rows are the command's own figures; both levels passed.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the
-layout of run 019 (the RTL of ``90feb0a``). Its ldpc_top rows come from the
-top's passing run on the layout of ``06fcf06`` (run 015), and its
-ldpc_core_940 and ldpc_top_940 rows from the 940 ps runs of run 016 (the
-core's second whole run, the top's whole run), both on the earlier layouts,
-since no run on run 019's layouts at those configurations has ended.
+layout of run 019 (the RTL of ``90feb0a``), which run 020's core run
+matched within the record check's 2%. Its ldpc_top and ldpc_core_940 rows
+come from run 020's runs on the same layouts. Its ldpc_top_940 rows come
+from the 940 ps top run of run 016 on the earlier layouts, since no top run
+at 940 ps on run 019's layouts has been made.
