@@ -66,19 +66,21 @@ clock insertion, core           310.1 to 312.2 ps SS   the same layout
 top registers at the cores      586 to 602 ps SS,      the same layout but
                                 333 to 342 ps FF       one cell
 power, sign-off (TT workload)   core 113.6 mW; top     not measured
-                                not measured
+                                529.8 mW with the
+                                cores
 static IR drop, sign-off        core 0.31% VDD, 0.33%  not measured
-                                VSS; top not measured
+                                VSS; top 1.30% VDD,
+                                1.33% VSS
 ECO rounds                      none                   one a level: the core
                                                        none changed, the top
                                                        one cell's threshold
                                                        voltage
 =============================== ====================== ======================
 
-The figures come from run 019. Its core is signed off at 980 ps; its top's
-sign-off run at 980 ps passed its slack check (+40.0 ps setup, +6.3 ps hold)
-and power check but had not ended, and neither level has been signed off
-at 940 ps on these layouts (see the README). The drop is the static drop
+The figures come from runs 019 and 020 on the same layouts. Both levels
+are signed off at 980 ps (run 020: core +60.2 ps setup, +7.5 ps hold; top
++40.0 ps setup, +6.3 ps hold), and neither level has been signed off at
+940 ps on these layouts (see the README). The drop is the static drop
 over the die with ideal supplies at the top's M7 pins; the top's figure
 includes the cores' current.
 

@@ -12,19 +12,28 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**Status.** The figures below come from run 019, on the layouts that
-`make` builds from `90feb0a` at the flow's default four threads; the later
-commits change documents, `runs/` and `signoff/pending` only. Run 019
-changed the RTL after the freeze, for the sustained throughput (see RTL
-freeze), and laid out both levels again.
+**Status.** The figures below come from runs 019 and 020, on the layouts
+that `make` builds from `90feb0a` at the flow's default four threads (run
+020 rebuilt them from `8305f22`, with the same RTL, constraints and flow,
+and the same figures); the later commits change documents, `runs/` and
+`signoff/pending` only. Run 019 changed the RTL after the freeze, for the
+sustained throughput (see RTL freeze), and laid out both levels again.
 
-- The base revision (980 ps): ldpc_core SIGNOFF PASS (28 checks, +60.2 ps
-  setup, +7.5 ps hold, 1,590.2 Mb/s); ldpc_top not signed off: its sign-off run on this layout passed the 17 checks that had ended (among them slack at +40.0 ps setup and +6.3 ps hold, power, electrical, lvs, gatesim, size and mutants) when the session had to stop, with drc, ir, routing, levels, goals and record still to come.
-- The final revision (940 ps): **not signed off.** One ECO round a level changed 0 of 82,574 instances of the core and 1 of 64,890 of the top, and the rounds' scan shift, four-state reset and layout checks pass, but no sign-off run at 940 ps ended on these layouts: the core's was stopped three times by the memory guard beside the top's base run, and the top's needs the core's. Sign-off's frozen check with the base's netlist as its start passes 4 of 4 at the core.
+- The base revision (980 ps) is signed off on these layouts (run 020):
+  ldpc_core SIGNOFF PASS (29 checks, +60.2 ps setup, +7.5 ps hold) and
+  ldpc_top SIGNOFF PASS (29 checks, +40.0 ps setup, +6.3 ps hold, 1,590.2
+  Mb/s), and the project's own checks pass at 980 ps.
+- The final revision (940 ps): **not signed off.** One ECO round a level
+  changed 0 of 82,574 instances of the core and 1 of 64,890 of the top (run
+  019). ldpc_core_940's whole run ended SIGNOFF OPEN, 28 checks passed and
+  open only on frozen, a 'tool:' row (run 020: +21.4 ps setup, +7.5 ps
+  hold, 1,657.9 Mb/s); ldpc_top_940 has not been run on these layouts.
 - The earlier layouts, signed off at 980 ps in release runs (run 017, at
   `bd9faae`) and named release 1.0 at `c7301a3`, sustained 1,482.4 Mb/s in
   the steady-state workload run, below the specification's 1,575 Mb/s; they
-  are replaced by these, which are not yet a release.
+  are replaced by these, which are not yet a release: no release run
+  (`--release`) and no `make signoff` on a clean checkout has been made of
+  them.
 
 What is closed and what is open is listed below.
 
@@ -51,21 +60,21 @@ The outlines that the layouts are built with:
 
 ## Targets and results
 
-The figures come from run 019 (`runs/019-throughput-relayout.rst`): the
-testbench, the project's own checks and the sign-off command on the layouts
-that `make` builds from `90feb0a`.
+The figures come from runs 019 and 020 (`runs/019-throughput-relayout.rst`,
+`runs/020-signoff-relayout.rst`): the testbench, the project's own checks
+and the sign-off command on the layouts that `make` builds from `90feb0a`.
 
 | target | specification | base, 980 ps | final, 940 ps |
 | --- | --- | --- | --- |
-| core clock period, routed core | the revision's period at every corner | sign-off: +60.2 ps setup (SS), +7.5 ps hold (FF), both modes; SIGNOFF PASS | not signed off on these layouts: the ECO round changed no instance (start +19.9 ps setup, +7.5 ps hold on sign-off's extraction); no sign-off run at 940 ps ended |
-| core clock period, routed top | the revision's period at every corner | sign-off's slack check: +40.0 ps setup (SS), +6.3 ps hold (FF), both modes, with the 20 ps root skew on the crossings; the run had not ended (see sign-off) | not signed off on these layouts: the ECO round swapped one cell's threshold voltage (start +1.0 ps, end +4.6 ps setup on sign-off's extraction, by the flow's timer); no sign-off run at 940 ps |
-| flat timing across both levels | passes in both modes at SS, TT and FF | not run on these layouts: the check compares with the top's sign-off report, which the run had not written | not run on these layouts |
+| core clock period, routed core | the revision's period at every corner | sign-off: +60.2 ps setup (SS), +7.5 ps hold (FF), both modes; SIGNOFF PASS (run 020) | sign-off: +21.4 ps setup (SS), +7.5 ps hold (FF); SIGNOFF OPEN, open only on frozen (run 020); the ECO round changed no instance |
+| core clock period, routed top | the revision's period at every corner | sign-off: +40.0 ps setup (SS), +6.3 ps hold (FF), both modes, with the 20 ps root skew on the crossings; SIGNOFF PASS (run 020) | not signed off on these layouts: the ECO round swapped one cell's threshold voltage (start +1.0 ps, end +4.6 ps setup on sign-off's extraction, by the flow's timer); no sign-off run at 940 ps |
+| flat timing across both levels | passes in both modes at SS, TT and FF | passes: func +43.4 ps setup at SS, +7.1 ps hold at FF; shift +1,938.8 ps setup at SS, +6.6 ps hold at FF (`make flat-timing`, run 020) | not run on these layouts |
 | ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 82,574 instances changed in the core (allowance 3,302) and 1 of 64,890 in the top (a threshold-voltage swap; allowance 2,595) (`scripts/count_eco_changes.py`) |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,590.2 Mb/s, 2,464.0 cycles a codeblock a core, over records 24 to 88 of the steady-state workload run (sign-off `bench` and `goals`) | 1,657.9 Mb/s, the same cycles (the bench at `+period_ns=0.94`) |
-| power, sign-off (TT, workload) | (none set) | core 113.6 mW; top: the power check passes; its figure is in the report that the run had not written | not run on these layouts |
-| static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | core 0.31% on VDD, 0.33% on VSS; top: not run on these layouts (the run had not reached ir) | not run on these layouts |
+| power, sign-off (TT, workload) | (none set) | core 113.6 mW; top 529.8 mW with the four cores (run 020) | core 117.0 mW (run 020); top not run |
+| static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | core 0.31% on VDD, 0.33% on VSS; top 1.30% on VDD, 1.33% on VSS, at u_core0 (sign-off `ir`, run 020); `make check-ir`: core 0.36%, top 1.48% of 0.63 V, within the plan | core 0.33% on VDD, 0.34% on VSS (run 020); top not run |
 | core size | requirements' estimate 25,000 cells; at most 75,000 by the sign-off limit | 72,841 logic cells (sign-off `size`) | the same netlist |
-| top size (own logic) | requirements' estimate 16,000 cells; at most 48,000 by the sign-off limit | sign-off `size` passes (44,010 cells at synthesis) | the same netlist |
+| top size (own logic) | requirements' estimate 16,000 cells; at most 48,000 by the sign-off limit | 43,982 logic cells (sign-off `size`, run 020) | the same netlist |
 | partition outline | 3:2, 48% utilization, M1 to M6, die at most 80,000 um2 | 224.64 x 336.96 um core, 48.2% routed, die 76,912 um2 (`make check-layout-core`; sign-off `goals`) | the same layout |
 | top | routes to M7, channels of at most 12 um, die at most 500,000 um2 | three channels of 10.80 um, die 484,360 um2 (`make check-layout-top`) | the same layout but one cell |
 | pins | wide interfaces on the north edge: ingress, egress, AXI4-Lite | in order on both levels | the same pins |
@@ -76,9 +85,9 @@ that `make` builds from `90feb0a`.
 | hold buffers, core | (none set) | 151 of 82,574 instances (`scripts/count_hold_buffers.tcl`) | the same |
 | scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,091 flops; top: 8 chains of up to 14,113 flops through the four cores (1,749 own), one lockup latch; both shift clean (`make scan-shift-core`, `scan-shift-top`) | both shift clean on the rounds' netlists |
 | reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the rounds' netlists |
-| testbench coverage | 90% of lines and of branches | core 99.9% / 99.6%; CI runs the check at both levels | the same |
-| mutants | survivors get better tests | core 100%, control 100%; top 93.3% (28 of 30), control 95% (19 of 20); the three survivors are listed with their reasons in `tb/README.rst` | not run on these layouts |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (28 checks); ldpc_top not signed off on this layout: 17 checks passed when the run was stopped | not signed off on these layouts (see Status) |
+| testbench coverage | 90% of lines and of branches | core 99.9% / 99.6%, top 99.95% / 99.47% (run 020); CI runs the check at both levels | the same |
+| mutants | survivors get better tests | core 100%, control 100%; top 93.3% (28 of 30), control 95% (19 of 20); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (run 020); top not run |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks), ldpc_top SIGNOFF PASS (29 checks) (run 020) | not signed off: ldpc_core_940 SIGNOFF OPEN on frozen alone (28 checks passed), ldpc_top_940 not run (run 020) |
 
 
 ## What is closed and what is open
@@ -109,22 +118,25 @@ Closed:
 - The base revision's layouts (run 019): the core at 48.2% routed within its
   outline, the top on it within its die goals, every port with its buffer,
   151 hold buffers in the core.
-- The base revision's sign-off: ldpc_core SIGNOFF PASS (28 checks);
-  the top's run on this layout had passed 17 checks but not ended (see Open).
-- The base revision's own checks: scan shift and four-state reset of both
-  netlists, the layout checks of both levels, the clock levels (insertion
-  310.1 to 312.2 ps, levels within 20.9 ps at SS and FF).
+- The base revision's sign-off (run 020): ldpc_core SIGNOFF PASS (29
+  checks) and ldpc_top SIGNOFF PASS (29 checks), each run to its end.
+- The base revision's own checks (run 020): scan shift and four-state reset
+  of both netlists, the layout checks of both levels, the clock levels
+  (insertion 310.1 to 312.2 ps, levels within 20.9 ps at SS and FF), flat
+  timing in both modes at SS, TT and FF, and the IR comparison.
 - The final revision's ECO stage: one round a level on sign-off's
   extraction of the base, 0 of 82,574 instances changed in the core and 1 of
   64,890 in the top. The rounds' scan shift, four-state reset and layout checks pass, and sign-off's frozen check with the base's netlist as its start passes 4 of 4 at the core (ports, netlist, clock tree and logic).
 
 Open:
-- The base revision's top (980 ps) is not signed off on run 019's layout: its sign-off run passed the 17 checks that had ended (lock, size, design, structure, bench, coverage, equiv, crossings, gatesim, rtl, mutants, lvs, power, electrical, parasitics, slack, corners) and was stopped before drc, ir, routing, levels, goals and record. The own checks that read its report, flat timing and the IR comparison, were not run. The earlier layouts' top passed every check (run 017).
-- The final revision (940 ps) is not signed off on run 019's layouts (`signoff/pending`, revision-940): no sign-off run at 940 ps ended. The core's round changes no instance, so sign-off's frozen check stops on its start as before (a 'tool:' row), and the netlist start passes 4 of 4 in its place.
+- The final revision (940 ps) is not signed off on run 019's layouts (`signoff/pending`, revision-940). ldpc_core_940's whole run (run 020) passed 28 checks and is open only on frozen: the core's round changes no instance, so sign-off's frozen check stops on its start as before (a 'tool:' row, tried again in run 020), and the netlist start passed 4 of 4 in its place in run 019. ldpc_top_940's run, about 2 h alone after sign-off's extraction of the base top, has not been made on these layouts, nor the own checks that read it (flat timing and the IR comparison at 940 ps) and the final revision's views.
 - No `make signoff` of either revision on a clean checkout has been made
   for run 019's layouts, and no release run (`--release`): the runs were
   made stage by stage in one build folder. The earlier layouts' were (runs
   017 and 018).
+- Two `make` commands on one build folder race on the stages' stamps (run
+  020): the flow does not lock its build folder, so runs go through one
+  `make` at a time.
 - A near-deadline codeblock sent to a core whose other slot is in
   mid-iteration is not tested (design review, review of the start rule).
 - Found by reading and not tested: an interrupt cause (NACK, expiry or
@@ -172,14 +184,15 @@ hand-off views (`make views`, into `build/views/980` and `build/views/940`).
 `SIGNOFF_FLAGS=--record` writes a configuration's figures to
 `runs/signoff.csv`, as its first run must.
 
-On the flow machine of run 019 the layouts take about 20 minutes at 4
-threads (the core 7 minutes, the top 12), a core's sign-off run 46 to 53
-minutes at `-j 8`, and the top's had not ended after 2 h 5 min at `-j 8` (run 019, its slack check at 78 minutes). On the earlier machine a
-top's run took 2 h 34 min to 3 h 5 min at `-j 10` to `-j 14` and both
+On the flow machine of runs 019 and 020 the layouts take about 20
+minutes at 4 threads, a core's sign-off run 53 to 58 minutes at `-j 7` or
+`-j 8`, and the top's 2 h 3 min at `-j 12` (run 020). On the earlier machine
+a top's run took 2 h 34 min to 3 h 5 min at `-j 10` to `-j 14` and both
 revisions together about 9 hours (runs 017 and 018). The sign-off runs go
-one at a time, by memory: the top's run held 18 GB in its sign-off process
-in run 019, and a core's 940 ps run beside it was stopped three times by
-a guard with 5 GB or less of the 47 GB left (run 019). The build folder of
+one at a time, by memory: two core runs side by side, or a core's run
+beside the top's, left 3 GB or less of the 47 GB, and a guard stopped the
+second run five times (runs 019 and 020); a core's run beside the top's
+last check, routing, ended (run 020). The build folder of
 both revisions, with their sign-off runs, takes about 40 GB of disk.
 
 
