@@ -87,6 +87,8 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 020 ldpc_top  8305f22   final      +40.4    0        +6.6     n/r       0        n/r       64,876   71.5%
 020 ldpc_top  8305f22   sign-off   +40.0    0        +6.3     n/a       0        n/r       64,876   71.5%
 020 ldpc_core 8305f22   s-off 940  +21.4    0        +7.5     n/a       0        36,268    82,559   48.2%
+021 ldpc_top  4576b6d   eco 940    +4.6     0        +6.6     n/a       0        n/r       64,890   71.5%
+021 ldpc_top  4576b6d   s-off 940  +11.4    0        +6.3     n/a       0        n/r       64,890   71.5%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -166,10 +168,16 @@ and flow of ``90feb0a``) on an empty build folder, with the same flow
 figures, and ran the sign-off command on both base levels to their ends.
 Its sign-off rows are the command's own figures; both levels passed.
 
+Run 021 continued in run 020's build folder at ``4576b6d`` (no RTL,
+constraint or flow change): its eco 940 row is the top's round on sign-off's
+extraction of the base top, timed by the flow's own extraction of the
+round, and its s-off 940 row the sign-off command's figures of
+ldpc_top_940, which ended open only on levels, through the core's frozen
+row.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the
 layout of run 019 (the RTL of ``90feb0a``), which run 020's core run
 matched within the record check's 2%. Its ldpc_top and ldpc_core_940 rows
 come from run 020's runs on the same layouts. Its ldpc_top_940 rows come
-from the 940 ps top run of run 016 on the earlier layouts, since no top run
-at 940 ps on run 019's layouts has been made.
+from run 021's top run at 940 ps on the same layouts.

@@ -44,17 +44,18 @@ ldpc_top,setup_slack_ns,0.040032
 ldpc_top,synth_cells,43996
 ldpc_top,timed_endpoints,64508
 ldpc_top,wire_length_um,1.29263e+06
-ldpc_top_940,bench_cycles,18232
-ldpc_top_940,bench_throughput_mbps,1736.5
-ldpc_top_940,cell_area_um2,8948.02
+ldpc_top_940,bench_core_cycles_per_codeblock,2464
+ldpc_top_940,bench_cycles,39424
+ldpc_top_940,bench_throughput_mbps,1657.9
+ldpc_top_940,cell_area_um2,10477.8
 ldpc_top_940,core_area_um2,160407
 ldpc_top_940,die_area_um2,484362
 ldpc_top_940,excepted_endpoints,40
 ldpc_top_940,exceptions,6
-ldpc_top_940,hold_slack_ns,0.006424
+ldpc_top_940,hold_slack_ns,0.006311
 ldpc_top_940,period_ns,0.94
-ldpc_top_940,power_mw,524.708
-ldpc_top_940,setup_slack_ns,0.032192
-ldpc_top_940,synth_cells,41448
-ldpc_top_940,timed_endpoints,55100
-ldpc_top_940,wire_length_um,1.19509e+06
+ldpc_top_940,power_mw,545.424
+ldpc_top_940,setup_slack_ns,0.011419
+ldpc_top_940,synth_cells,43996
+ldpc_top_940,timed_endpoints,64508
+ldpc_top_940,wire_length_um,1.29263e+06
