@@ -113,9 +113,9 @@ signoff-top-940: eco-top $(BUILD)/designs/ldpc_top_940.json
 	  --out $(BUILD)/signoff/ldpc_top_940 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Sign-off's frozen check at 940 ps with the base's final netlists as its
-# start: ports, netlist, clock tree and logic, which that start can show.
-# The revisions' own configurations keep pins, their order and the outline
-# too, from the base's final layout (see signoff/pending).
+# start: the ports, clock tree and logic, which that start can show, as the
+# revisions' own configurations keep them. Those also keep the pins, their
+# order and the outline, from the base's final layout (see signoff/pending).
 frozen-netlist-940: eco-top $(BUILD)/designs/ldpc_core_940.json $(BUILD)/designs/ldpc_top_940.json
 	$(SIGNOFF_RUN) signoff/ldpc_core_940_netlist.toml -D round=$(CORE_ECO_ROUNDS) --only frozen \
 	  --out $(BUILD)/signoff/ldpc_core_940_netlist -j $(SIGNOFF_THREADS)
