@@ -65,22 +65,25 @@ core ports, outside the core    input 294 ps (30%),    input 282 ps (30%),
 clock insertion, core           310.1 to 312.2 ps SS   the same layout
 top registers at the cores      586 to 602 ps SS,      the same layout but
                                 333 to 342 ps FF       one cell
-power, sign-off (TT workload)   core 113.6 mW; top     not measured
-                                529.8 mW with the
-                                cores
-static IR drop, sign-off        core 0.31% VDD, 0.33%  not measured
-                                VSS; top 1.30% VDD,
-                                1.33% VSS
+power, sign-off (TT workload)   core 113.6 mW; top     core 117.0 mW; top
+                                529.8 mW with the      545.4 mW with the
+                                cores                  cores
+static IR drop, sign-off        core 0.31% VDD, 0.33%  core 0.33% VDD, 0.34%
+                                VSS; top 1.30% VDD,    VSS; top 1.34% VDD,
+                                1.33% VSS              1.37% VSS
 ECO rounds                      none                   one a level: the core
                                                        none changed, the top
                                                        one cell's threshold
                                                        voltage
 =============================== ====================== ======================
 
-The figures come from runs 019 and 020 on the same layouts. Both levels
+The figures come from runs 019 to 022 on the same layouts. Both levels
 are signed off at 980 ps (run 020: core +60.2 ps setup, +7.5 ps hold; top
-+40.0 ps setup, +6.3 ps hold), and neither level has been signed off at
-940 ps on these layouts (see the README). The drop is the static drop
++40.0 ps setup, +6.3 ps hold). Neither level is signed off at 940 ps: the
+core's run is open only on the frozen check, which cannot judge a round
+that changed no instance, and the top's only on the levels check, which
+reads the core's report (runs 021 and 022: core +21.4 ps setup, +7.5 ps
+hold; top +11.4 ps setup, +6.3 ps hold; see the README). The drop is the static drop
 over the die with ideal supplies at the top's M7 pins; the top's figure
 includes the cores' current.
 

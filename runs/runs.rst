@@ -89,6 +89,15 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 020 ldpc_core 8305f22   s-off 940  +21.4    0        +7.5     n/a       0        36,268    82,559   48.2%
 021 ldpc_top  4576b6d   eco 940    +4.6     0        +6.6     n/a       0        n/r       64,890   71.5%
 021 ldpc_top  4576b6d   s-off 940  +11.4    0        +6.3     n/a       0        n/r       64,890   71.5%
+022 ldpc_core 4576b6d   final      +49.6    0        +7.5     n/r       0        36,268    82,559   48.2%
+022 ldpc_core 4576b6d   eco 940    +10.8    0        +7.5     n/a       0        36,268    82,559   48.2%
+022 ldpc_core 4576b6d   s-off 940  +21.4    0        +7.5     n/a       0        36,268    82,559   48.2%
+022 ldpc_top  4576b6d   final      +40.4    0        +6.6     n/r       0        n/r       64,876   71.5%
+022 ldpc_top  4576b6d   eco 940    +4.6     0        +6.6     n/a       0        n/r       64,890   71.5%
+023 ldpc_core a7023ea   final      +49.6    0        +7.5     0         0        36,268    82,559   48.2%
+023 ldpc_core a7023ea   eco 940    +10.8    0        +7.5     n/a       0        36,268    82,559   48.2%
+023 ldpc_top  a7023ea   final      +40.4    0        +6.6     103       0        n/r       64,876   71.5%
+023 ldpc_top  a7023ea   eco 940    +4.6     0        +6.6     n/a       0        n/r       64,890   71.5%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From
@@ -174,6 +183,15 @@ extraction of the base top, timed by the flow's own extraction of the
 round, and its s-off 940 row the sign-off command's figures of
 ldpc_top_940, which ended open only on levels, through the core's frozen
 row.
+
+Run 022 rebuilt the layouts from ``4576b6d`` on a replaced machine's empty
+build folder, files equal byte for byte to run 020's, with the rounds and
+the core's sign-off run at 940 ps again (its s-off 940 row); the
+machine was replaced again during the top's run at 940 ps, which was not
+read. Run 023 rebuilt them once more from ``a7023ea`` (no RTL, constraint or
+flow change since ``90feb0a``), again equal byte for byte; the top's
+overflow is the global route's final congestion report, which detailed
+routing cleared (0 DRC).
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 --record``). Its ldpc_core rows come from the core's passing run on the

@@ -12,11 +12,12 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**Status.** The figures below come from runs 019 and 020, on the layouts
-that `make` builds from `90feb0a` at the flow's default four threads (run
-020 rebuilt them from `8305f22`, with the same RTL, constraints and flow,
-and the same figures); the later commits change documents, `runs/` and
-`signoff/pending` only. Run 019 changed the RTL after the freeze, for the
+**Status.** The figures below come from runs 019 to 022, on the layouts
+that `make` builds from `90feb0a` at the flow's default four threads (runs
+020 and 022 rebuilt them on empty build folders from `8305f22` and
+`4576b6d`, with the same RTL, constraints and flow, and files equal byte
+for byte); the later commits change documents, `runs/`, `signoff/pending`
+and the keep lists of the two netlist-start frozen configurations only. Run 019 changed the RTL after the freeze, for the
 sustained throughput (see RTL freeze), and laid out both levels again.
 
 - The base revision (980 ps) is signed off on these layouts (run 020):
@@ -24,10 +25,13 @@ sustained throughput (see RTL freeze), and laid out both levels again.
   ldpc_top SIGNOFF PASS (29 checks, +40.0 ps setup, +6.3 ps hold, 1,590.2
   Mb/s), and the project's own checks pass at 980 ps.
 - The final revision (940 ps): **not signed off.** One ECO round a level
-  changed 0 of 82,574 instances of the core and 1 of 64,890 of the top (run
-  019). ldpc_core_940's whole run ended SIGNOFF OPEN, 28 checks passed and
-  open only on frozen, a 'tool:' row (run 020: +21.4 ps setup, +7.5 ps
-  hold, 1,657.9 Mb/s); ldpc_top_940 has not been run on these layouts.
+  changed 0 of 82,574 instances of the core and 1 of 64,890 of the top (runs
+  019, 021 and 022). ldpc_core_940's whole run ended SIGNOFF OPEN, open
+  only on frozen, a 'tool:' row (run 020: 28 passed; run 022: 29 passed;
+  +21.4 ps setup, +7.5 ps hold, 1,657.9 Mb/s). ldpc_top_940's whole run
+  ended SIGNOFF OPEN, 29 checks passed and open only on levels, which
+  reads the core's OPEN report (run 021: +11.4 ps setup, +6.3 ps hold,
+  545.4 mW). No other check of the final revision is open.
 - The earlier layouts, signed off at 980 ps in release runs (run 017, at
   `bd9faae`) and named release 1.0 at `c7301a3`, sustained 1,482.4 Mb/s in
   the steady-state workload run, below the specification's 1,575 Mb/s; they
@@ -60,19 +64,21 @@ The outlines that the layouts are built with:
 
 ## Targets and results
 
-The figures come from runs 019 and 020 (`runs/019-throughput-relayout.rst`,
-`runs/020-signoff-relayout.rst`): the testbench, the project's own checks
-and the sign-off command on the layouts that `make` builds from `90feb0a`.
+The figures come from runs 019 to 022 (`runs/019-throughput-relayout.rst`,
+`runs/020-signoff-relayout.rst`, `runs/021-signoff-940.rst`,
+`runs/022-relayout-940-checks.rst`): the testbench, the project's own
+checks and the sign-off command on the layouts that `make` builds from
+`90feb0a`.
 
 | target | specification | base, 980 ps | final, 940 ps |
 | --- | --- | --- | --- |
-| core clock period, routed core | the revision's period at every corner | sign-off: +60.2 ps setup (SS), +7.5 ps hold (FF), both modes; SIGNOFF PASS (run 020) | sign-off: +21.4 ps setup (SS), +7.5 ps hold (FF); SIGNOFF OPEN, open only on frozen (run 020); the ECO round changed no instance |
-| core clock period, routed top | the revision's period at every corner | sign-off: +40.0 ps setup (SS), +6.3 ps hold (FF), both modes, with the 20 ps root skew on the crossings; SIGNOFF PASS (run 020) | not signed off on these layouts: the ECO round swapped one cell's threshold voltage (start +1.0 ps, end +4.6 ps setup on sign-off's extraction, by the flow's timer); no sign-off run at 940 ps |
+| core clock period, routed core | the revision's period at every corner | sign-off: +60.2 ps setup (SS), +7.5 ps hold (FF), both modes; SIGNOFF PASS (run 020) | sign-off: +21.4 ps setup (SS), +7.5 ps hold (FF); SIGNOFF OPEN, open only on frozen (runs 020 and 022); the ECO round changed no instance |
+| core clock period, routed top | the revision's period at every corner | sign-off: +40.0 ps setup (SS), +6.3 ps hold (FF), both modes, with the 20 ps root skew on the crossings; SIGNOFF PASS (run 020) | sign-off: +11.4 ps setup (SS), +6.3 ps hold (FF), both modes; SIGNOFF OPEN, open only on levels, through the core's report (run 021); the ECO round swapped one cell's threshold voltage (start +1.0 ps, end +4.6 ps setup by the flow's timer) |
 | flat timing across both levels | passes in both modes at SS, TT and FF | passes: func +43.4 ps setup at SS, +7.1 ps hold at FF; shift +1,938.8 ps setup at SS, +6.6 ps hold at FF (`make flat-timing`, run 020) | not run on these layouts |
 | ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 82,574 instances changed in the core (allowance 3,302) and 1 of 64,890 in the top (a threshold-voltage swap; allowance 2,595) (`scripts/count_eco_changes.py`) |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,590.2 Mb/s, 2,464.0 cycles a codeblock a core, over records 24 to 88 of the steady-state workload run (sign-off `bench` and `goals`) | 1,657.9 Mb/s, the same cycles (the bench at `+period_ns=0.94`) |
-| power, sign-off (TT, workload) | (none set) | core 113.6 mW; top 529.8 mW with the four cores (run 020) | core 117.0 mW (run 020); top not run |
-| static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | core 0.31% on VDD, 0.33% on VSS; top 1.30% on VDD, 1.33% on VSS, at u_core0 (sign-off `ir`, run 020); `make check-ir`: core 0.36%, top 1.48% of 0.63 V, within the plan | core 0.33% on VDD, 0.34% on VSS (run 020); top not run |
+| power, sign-off (TT, workload) | (none set) | core 113.6 mW; top 529.8 mW with the four cores (run 020) | core 117.0 mW (runs 020 and 022); top 545.4 mW with the four cores (run 021) |
+| static IR drop | 3% a rail: 1.0% core, 2.0% top (plan 0.9% and 1.8%) | core 0.31% on VDD, 0.33% on VSS; top 1.30% on VDD, 1.33% on VSS, at u_core0 (sign-off `ir`, run 020); `make check-ir`: core 0.36%, top 1.48% of 0.63 V, within the plan | core 0.33% on VDD, 0.34% on VSS (runs 020 and 022); top 1.34% on VDD, 1.37% on VSS, at u_core0 (run 021) |
 | core size | requirements' estimate 25,000 cells; at most 75,000 by the sign-off limit | 72,841 logic cells (sign-off `size`) | the same netlist |
 | top size (own logic) | requirements' estimate 16,000 cells; at most 48,000 by the sign-off limit | 43,982 logic cells (sign-off `size`, run 020) | the same netlist |
 | partition outline | 3:2, 48% utilization, M1 to M6, die at most 80,000 um2 | 224.64 x 336.96 um core, 48.2% routed, die 76,912 um2 (`make check-layout-core`; sign-off `goals`) | the same layout |
@@ -86,8 +92,8 @@ and the sign-off command on the layouts that `make` builds from `90feb0a`.
 | scan | 8 chains a level, every flop | core: 8 chains of 3,086 to 3,091 flops; top: 8 chains of up to 14,113 flops through the four cores (1,749 own), one lockup latch; both shift clean (`make scan-shift-core`, `scan-shift-top`) | both shift clean on the rounds' netlists |
 | reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the rounds' netlists |
 | testbench coverage | 90% of lines and of branches | core 99.9% / 99.6%, top 99.95% / 99.47% (run 020); CI runs the check at both levels | the same |
-| mutants | survivors get better tests | core 100%, control 100%; top 93.3% (28 of 30), control 95% (19 of 20); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (run 020); top not run |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks), ldpc_top SIGNOFF PASS (29 checks) (run 020) | not signed off: ldpc_core_940 SIGNOFF OPEN on frozen alone (28 checks passed), ldpc_top_940 not run (run 020) |
+| mutants | survivors get better tests | core 100%, control 100%; top 93.3% (28 of 30), control 95% (19 of 20); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (runs 020 and 022); top 93.3% (28 of 30), control 95% (19 of 20), the same survivors (run 021) |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks), ldpc_top SIGNOFF PASS (29 checks) (run 020) | not signed off: ldpc_core_940 SIGNOFF OPEN on frozen alone (29 checks passed, run 022), ldpc_top_940 SIGNOFF OPEN on levels alone (29 checks passed, run 021) |
 
 
 ## What is closed and what is open
@@ -114,7 +120,10 @@ Closed:
   The base revision's views were written from run 019's layouts, and the
   top's func file read in a plain OpenSTA session with the views' netlist,
   SPEF and Liberty alone, with no error (+44.2 ps setup, +19.8 ps hold at
-  SS). The final revision's views were not written for these layouts.
+  SS). The final revision's views were written from the rounds (run 022),
+  every port budget with its reference pin, and both levels' files read in
+  the same way, one corner a session, with no error (top func +7.6 ps
+  setup at SS, +6.6 ps hold at FF).
 - The base revision's layouts (run 019): the core at 48.2% routed within its
   outline, the top on it within its die goals, every port with its buffer,
   151 hold buffers in the core.
@@ -126,10 +135,23 @@ Closed:
   timing in both modes at SS, TT and FF, and the IR comparison.
 - The final revision's ECO stage: one round a level on sign-off's
   extraction of the base, 0 of 82,574 instances changed in the core and 1 of
-  64,890 in the top. The rounds' scan shift, four-state reset and layout checks pass, and sign-off's frozen check with the base's netlist as its start passes 4 of 4 at the core (ports, netlist, clock tree and logic).
+  64,890 in the top. The rounds' scan shift, four-state reset and layout
+  checks pass, and sign-off's frozen check with the base's netlists as its
+  start passes the ports, clock tree and logic at both levels (run 023;
+  the top's count is one cell resized).
+- The final revision's sign-off runs, each to its end: ldpc_core_940 open
+  only on frozen (run 022, 29 passed) and ldpc_top_940 open only on levels
+  (run 021, 29 passed); every other check of both passes.
 
 Open:
-- The final revision (940 ps) is not signed off on run 019's layouts (`signoff/pending`, revision-940). ldpc_core_940's whole run (run 020) passed 28 checks and is open only on frozen: the core's round changes no instance, so sign-off's frozen check stops on its start as before (a 'tool:' row, tried again in run 020), and the netlist start passed 4 of 4 in its place in run 019. ldpc_top_940's run, about 2 h alone after sign-off's extraction of the base top, has not been made on these layouts, nor the own checks that read it (flat timing and the IR comparison at 940 ps) and the final revision's views.
+- The final revision (940 ps) is not signed off on run 019's layouts
+  (`signoff/pending`, revision-940). The core's round changes no instance,
+  so sign-off's frozen check stops on its start ("frozen.start is the
+  final layout itself"), a 'tool:' row tried again in runs 019 to 022;
+  ldpc_core_940 is open on it alone, and ldpc_top_940 on its levels check
+  alone, which reads the core's report. The frozen check from the base's
+  netlists (ports, clock tree, logic), the change count and the layout
+  checks (pins in order, outline) stand in for it.
 - No `make signoff` of either revision on a clean checkout has been made
   for run 019's layouts, and no release run (`--release`): the runs were
   made stage by stage in one build folder. The earlier layouts' were (runs
@@ -184,15 +206,19 @@ hand-off views (`make views`, into `build/views/980` and `build/views/940`).
 `SIGNOFF_FLAGS=--record` writes a configuration's figures to
 `runs/signoff.csv`, as its first run must.
 
-On the flow machine of runs 019 and 020 the layouts take about 20
-minutes at 4 threads, a core's sign-off run 53 to 58 minutes at `-j 7` or
-`-j 8`, and the top's 2 h 3 min at `-j 12` (run 020). On the earlier machine
+On the flow machine of runs 019 to 023 the layouts take about 20
+minutes at 4 threads, and with sign-off's extractions of both base levels,
+the ECO rounds and the views about an hour (run 023); a core's sign-off
+run 45 to 58 minutes at `-j 7` to `-j 10`, and the top's 2 h 3 min to
+2 h 8 min at `-j 12` (runs 020 and 021). On the earlier machine
 a top's run took 2 h 34 min to 3 h 5 min at `-j 10` to `-j 14` and both
 revisions together about 9 hours (runs 017 and 018). The sign-off runs go
 one at a time, by memory: two core runs side by side, or a core's run
 beside the top's, left 3 GB or less of the 47 GB, and a guard stopped the
 second run five times (runs 019 and 020); a core's run beside the top's
-last check, routing, ended (run 020). The build folder of
+last check, routing, ended (run 020). A top's run at 940 ps beside a CI run
+was killed by the kernel's out-of-memory guard, one of its processes
+holding 28 GB (run 023). The build folder of
 both revisions, with their sign-off runs, takes about 40 GB of disk.
 
 
