@@ -108,10 +108,14 @@ proc level_layout {file layout} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {"([^"]*6_final\.def)": "([0-9a-f]{64})"} $text -> path checksum]} {
-    return 0
+  # A report may list several layouts (a revision's report also lists the
+  # base it started from), so take the checksum of this layout's own path.
+  foreach {-> path checksum} [regexp -all -inline {"([^"]*6_final\.def)": "([0-9a-f]{64})"} $text] {
+    if {$path eq $layout} {
+      return [expr {[file readable $layout] && [lindex [exec sha256sum $layout] 0] eq $checksum}]
+    }
   }
-  expr {[file readable $layout] && [lindex [exec sha256sum $layout] 0] eq $checksum}
+  return 0
 }
 
 note "flat timing of $::env(TOP_NETLIST) with four copies of $::env(CORE_NETLIST)"
