@@ -98,6 +98,8 @@ run level     commit    stage      WNS ps   TNS ps   hold ps  overflow  DRC     
 023 ldpc_core a7023ea   eco 940    +10.8    0        +7.5     n/a       0        36,268    82,559   48.2%
 023 ldpc_top  a7023ea   final      +40.4    0        +6.6     103       0        n/r       64,876   71.5%
 023 ldpc_top  a7023ea   eco 940    +4.6     0        +6.6     n/a       0        n/r       64,890   71.5%
+023 ldpc_core a7023ea   s-off 940  +21.4    0        +7.5     n/a       0        36,268    82,559   48.2%
+023 ldpc_top  a7023ea   s-off 940  +11.4    0        +6.3     n/a       0        n/r       64,890   71.5%
 === ========= ========= ========== ======== ======== ======== ========= ======== ========= ======== ======
 
 Area counts cells and memories, and in the top the cores' outlines. From

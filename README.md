@@ -12,7 +12,7 @@ the period), reached by timing ECO rounds on the base's routed databases.
 
 ![ldpc_top, routed, with its four cores](runs/ldpc_top_final.png)
 
-**Status.** The figures below come from runs 019 to 022, on the layouts
+**Status.** The figures below come from runs 019 to 023, on the layouts
 that `make` builds from `90feb0a` at the flow's default four threads (runs
 020 and 022 rebuilt them on empty build folders from `8305f22` and
 `4576b6d`, with the same RTL, constraints and flow, and files equal byte
@@ -27,11 +27,12 @@ sustained throughput (see RTL freeze), and laid out both levels again.
 - The final revision (940 ps): **not signed off.** One ECO round a level
   changed 0 of 82,574 instances of the core and 1 of 64,890 of the top (runs
   019, 021 and 022). ldpc_core_940's whole run ended SIGNOFF OPEN, open
-  only on frozen, a 'tool:' row (run 020: 28 passed; run 022: 29 passed;
+  only on frozen, a 'tool:' row (run 020: 28 passed; runs 022 and 023: 29 passed;
   +21.4 ps setup, +7.5 ps hold, 1,657.9 Mb/s). ldpc_top_940's whole run
   ended SIGNOFF OPEN, 29 checks passed and open only on levels, which
-  reads the core's OPEN report (run 021: +11.4 ps setup, +6.3 ps hold,
-  545.4 mW). No other check of the final revision is open.
+  reads the core's OPEN report (runs 021 and 023: +11.4 ps setup, +6.3 ps
+  hold, 545.4 mW). The project's own checks of the final revision pass
+  (run 023). No other check of the final revision is open.
 - The earlier layouts, signed off at 980 ps in release runs (run 017, at
   `bd9faae`) and named release 1.0 at `c7301a3`, sustained 1,482.4 Mb/s in
   the steady-state workload run, below the specification's 1,575 Mb/s; they
@@ -64,9 +65,9 @@ The outlines that the layouts are built with:
 
 ## Targets and results
 
-The figures come from runs 019 to 022 (`runs/019-throughput-relayout.rst`,
+The figures come from runs 019 to 023 (`runs/019-throughput-relayout.rst`,
 `runs/020-signoff-relayout.rst`, `runs/021-signoff-940.rst`,
-`runs/022-relayout-940-checks.rst`): the testbench, the project's own
+`runs/022-relayout-940-checks.rst`, `runs/023-final-revision-checks.rst`): the testbench, the project's own
 checks and the sign-off command on the layouts that `make` builds from
 `90feb0a`.
 
@@ -74,7 +75,7 @@ checks and the sign-off command on the layouts that `make` builds from
 | --- | --- | --- | --- |
 | core clock period, routed core | the revision's period at every corner | sign-off: +60.2 ps setup (SS), +7.5 ps hold (FF), both modes; SIGNOFF PASS (run 020) | sign-off: +21.4 ps setup (SS), +7.5 ps hold (FF); SIGNOFF OPEN, open only on frozen (runs 020 and 022); the ECO round changed no instance |
 | core clock period, routed top | the revision's period at every corner | sign-off: +40.0 ps setup (SS), +6.3 ps hold (FF), both modes, with the 20 ps root skew on the crossings; SIGNOFF PASS (run 020) | sign-off: +11.4 ps setup (SS), +6.3 ps hold (FF), both modes; SIGNOFF OPEN, open only on levels, through the core's report (run 021); the ECO round swapped one cell's threshold voltage (start +1.0 ps, end +4.6 ps setup by the flow's timer) |
-| flat timing across both levels | passes in both modes at SS, TT and FF | passes: func +43.4 ps setup at SS, +7.1 ps hold at FF; shift +1,938.8 ps setup at SS, +6.6 ps hold at FF (`make flat-timing`, run 020) | not run on these layouts |
+| flat timing across both levels | passes in both modes at SS, TT and FF | passes: func +43.4 ps setup at SS, +7.1 ps hold at FF; shift +1,938.8 ps setup at SS, +6.6 ps hold at FF (`make flat-timing`, run 020) | passes: func +4.6 ps setup at SS, +7.1 ps hold at FF; shift +1,938.8 ps setup at SS, +6.6 ps hold at FF (`make own-checks-940`, run 023) |
 | ECO disturbance | at most 4% of a level's instances a round | no round | one round a level: 0 of 82,574 instances changed in the core (allowance 3,302) and 1 of 64,890 in the top (a threshold-voltage swap; allowance 2,595) (`scripts/count_eco_changes.py`) |
 | throughput at Z = 96, R = 42, six iterations | at least 1,575 Mb/s | 1,590.2 Mb/s, 2,464.0 cycles a codeblock a core, over records 24 to 88 of the steady-state workload run (sign-off `bench` and `goals`) | 1,657.9 Mb/s, the same cycles (the bench at `+period_ns=0.94`) |
 | power, sign-off (TT, workload) | (none set) | core 113.6 mW; top 529.8 mW with the four cores (run 020) | core 117.0 mW (runs 020 and 022); top 545.4 mW with the four cores (run 021) |
@@ -93,7 +94,7 @@ checks and the sign-off command on the layouts that `make` builds from
 | reset | no control output unknown after reset | core and top: every control output known within two edges (`make reset-x-core`, `reset-x-top`) | the same on the rounds' netlists |
 | testbench coverage | 90% of lines and of branches | core 99.9% / 99.6%, top 99.95% / 99.47% (run 020); CI runs the check at both levels | the same |
 | mutants | survivors get better tests | core 100%, control 100%; top 93.3% (28 of 30), control 95% (19 of 20); the three survivors are listed with their reasons in `tb/README.rst` | core 100%, control 100% (runs 020 and 022); top 93.3% (28 of 30), control 95% (19 of 20), the same survivors (run 021) |
-| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks), ldpc_top SIGNOFF PASS (29 checks) (run 020) | not signed off: ldpc_core_940 SIGNOFF OPEN on frozen alone (29 checks passed, run 022), ldpc_top_940 SIGNOFF OPEN on levels alone (29 checks passed, run 021) |
+| sign-off | SIGNOFF PASS at every level | ldpc_core SIGNOFF PASS (29 checks), ldpc_top SIGNOFF PASS (29 checks) (run 020) | not signed off: ldpc_core_940 SIGNOFF OPEN on frozen alone (29 checks passed, runs 022 and 023), ldpc_top_940 SIGNOFF OPEN on levels alone (30 checks passed, run 023) |
 
 
 ## What is closed and what is open
@@ -140,8 +141,13 @@ Closed:
   start passes the ports, clock tree and logic at both levels (run 023;
   the top's count is one cell resized).
 - The final revision's sign-off runs, each to its end: ldpc_core_940 open
-  only on frozen (run 022, 29 passed) and ldpc_top_940 open only on levels
-  (run 021, 29 passed); every other check of both passes.
+  only on frozen (runs 022 and 023, 29 passed) and ldpc_top_940 open only
+  on levels (run 021, 29 passed; run 023, 30 passed); every other check of
+  both passes.
+- The final revision's own checks (run 023): scan shift, four-state reset,
+  layout, clock levels (insertion 310.1 to 312.2 ps, levels within 20.9
+  ps), flat timing in both modes at SS, TT and FF, and the IR comparison
+  (core 0.38%, top 1.52% of 0.63 V).
 
 Open:
 - The final revision (940 ps) is not signed off on run 019's layouts
